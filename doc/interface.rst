@@ -476,6 +476,12 @@ rows of band b+1 go into the slots of band b's oldest rows as soon as the last
 output row that reads them has finished, and with STRIP_ROWS = 32 up to 17
 rows of band b+1 can be written while band b's last output row is read.
 
+Tap reuse. A tap that lies on the same source pixel as one of the previous
+output pixel's taps, in the same output row, takes the value read for that
+pixel and reads no SRAM. Near the frame edges, where clamped taps repeat, this
+keeps one bank class from being read every cycle. It cannot be seen at the
+ports.
+
 Bank conflicts. Reads of the warp have priority over writes. A queued word
 may be written to any bank that no read uses in that cycle, so writes can
 leave the queue out of order; a word never waits on the read of another bank.

@@ -1,0 +1,289 @@
+Design plan
+===========
+
+Treviso-MFP is the focal-plane splitter of a multifocal AR display
+controller. It takes an RGB-D stream of two pixels a beat, gives every pixel a
+linear blend weight for the two focal planes nearest its depth, warps each of
+the four plane images by its own affine pose correction and magnification,
+filters bilinearly, and sends the four images out on one time-multiplexed
+AXI4-Stream. The behaviour at the ports is defined in the interface
+specification (:doc:`interface`). This page describes how the design is built:
+its units, clocks, floorplan, power grid and budgets.
+
+The design is implemented in ASAP7 at 1.0 GHz and signed off at SS, 0.63 V,
+100 C, with hold also at FF. It is one top level, ``mfp_top``, that holds four
+placed copies of one hardened partition, ``mfp_plane``, one for each focal
+plane (``u_plane0`` to ``u_plane3``, plane index equal to instance index).
+
+Throughput and clock
+--------------------
+
+A display of 2160 x 2160 pixels an eye, two eyes, at 100 Hz gives
+5,000,000 cycles of 1 ns a frame of one eye. Each partition emits one pixel a
+cycle, so one output band row of 96 pixels takes 96 cycles, and the 23 bands
+of a 2160-column frame take 23 x 2160 x 96 = 4,769,280 cycles. The remaining
+230,720 cycles, about 10,000 a band, are left for filling the strip buffer at
+the start of each band. The clock is therefore 1.0 GHz, with about 5% (7% of
+the pixel rate) kept for band fill.
+
+The source delivers 64 beats a source band row and the output needs one band
+row every 96 cycles, so the input runs at two thirds of its peak rate in
+steady state. All four partitions take every broadcast beat, so the slowest
+one sets the pace.
+
+Units
+-----
+
+Top (``mfp_top``):
+
+==================  ===========================================================
+Unit                Function
+==================  ===========================================================
+mfp_ingress         s_axis skid buffer, frame and row counting, stray-beat drop
+mfp_depth_weight    depth to two plane weights, two pixels a cycle, pipelined
+mfp_broadcast       four 76-bit buses to the partitions, configuration beats
+mfp_ring_node       ring decode and forward, shadow set, reciprocal divider
+mfp_config_sync     commit handshake and shadow-to-active copy
+mfp_sequencer       per-plane buffers in two register files, credits, bursts
+mfp_test_ctrl       shift clocks, clock muxes, reset synchronizers, BIST status
+mfp_rf_bist         March C- of the eight register files
+==================  ===========================================================
+
+Partition (``mfp_plane``):
+
+==================  ===========================================================
+Unit                Function
+==================  ===========================================================
+mfp_plane_scale     colour times weight, six 10 x 8 multiplies
+mfp_strip_write     write queue and bank mapping, bc_ready
+mfp_strip_buffer    eight 256 x 64 SRAMs
+mfp_warp_coord      coefficient sets, raster counters, accumulate loop, credits
+mfp_tap_read        bank addresses, SRAM read, 120-bit bank-to-tap mux
+mfp_bilinear        horizontal then vertical interpolation
+mfp_sram_bist       March C- of the eight SRAMs
+==================  ===========================================================
+
+Memories, clock gates, clock muxes and synchronizers sit behind wrappers
+(``mfp_sram_256x64``, ``mfp_rf_64x64``, ``mfp_clock_gate``, ``mfp_clock_mux``,
+``mfp_sync``), so that the kit's cells appear in one place each.
+
+Strip buffer and pose range
+---------------------------
+
+The strip buffer of a partition holds STRIP_ROWS source rows of one source
+band, 128 columns each, two 30-bit pixels to a 64-bit word: 64 words a row.
+Eight 256-word SRAMs hold 2,048 words, which is 32 rows. The two-by-two tap
+footprint of one output pixel covers at most two rows and two word columns;
+with banks chosen by row parity and word column modulo 4, these are always
+four different banks, so one read a cycle serves one output pixel a cycle.
+
+Of the STRIP_ROWS rows, W = STRIP_ROWS - 2 form the window of the output row
+(rows v - (W/2 - 1) to v + W/2), and two spare rows let the next source rows be
+written while the current output row is read. With 32 rows the window spans
+rows v - 14 to v + 15, so the vertical pose range is plus or minus 14 rows;
+with 24 rows it would be 10. Horizontally a source band reaches 16 columns to
+the left and 16 to the right of its 96 output columns, so the range is 16
+columns left and 15 right (the right tap of a bilinear pair needs one more
+column). STRIP_ROWS is even and between 24 and 32, so that W/2 is whole and row
+parity keeps its meaning; an odd or out-of-range value stops elaboration.
+
+Band fill. The first output row of a band waits for source rows 0 to W/2,
+that is 16 rows or 1,024 beats with STRIP_ROWS = 32. Because source rows are
+counted across band boundaries (see the interface specification, Strip
+buffer), the first 17 rows of band b+1 can be written while the last row of
+band b is read, so inside a frame a band boundary costs little more than the
+pipeline latency. The worst band fill is at a frame start or after the source
+has stalled, about STRIP_ROWS x 64 = 2,048 beats, well within the 10,000
+cycles that the clock allows.
+
+Latency
+-------
+
+=====  ===========================================================
+Cycle  Stage
+=====  ===========================================================
+1      coordinate register (one-cycle accumulate loop)
+2      clamp, window test and bank address
+3      SRAM address at the macro
+4      SRAM read, registered at the macro
+5      bank-to-tap mux
+6-7    horizontal interpolation
+8-9    vertical interpolation
+10     output register at px_data
+=====  ===========================================================
+
+The top's per-plane credits are sized for this: the sequencer's buffer of 256
+pixels a plane covers two band rows plus the credit round trip of about 16
+cycles.
+
+Clocks and modes
+----------------
+
+===========  =========  ======================================================
+Clock        Frequency  Source and use
+===========  =========  ======================================================
+clk          1.0 GHz    core clock, all video logic, BIST
+ring_clk     100 MHz    configuration ring, asynchronous to clk
+test_clk     800 MHz    test controller, test modes only
+shift_clk0-3 200 MHz    from test_clk by a two-bit Johnson counter, 1.25 ns
+                        apart; shift_clk p clocks partition p, shift_clk0 also
+                        the top's and the ring's flip-flops
+===========  =========  ======================================================
+
+======== =========================== ==========================================
+Mode     Clocks                      Static inputs
+======== =========================== ==========================================
+func     clk, ring_clk               test_mode 0, scan_en 0, bist_mode 0
+shift    test_clk, shift_clk0-3      test_mode 1, scan_en 1, bist_mode 0
+capture  test_clk, shift_clk0-3      test_mode 1, scan_en 0, bist_mode 0
+bist     clk, ring_clk               test_mode 0, scan_en 0, bist_mode 1
+======== =========================== ==========================================
+
+The shift clocks are staggered by a quarter of their period to spread the
+shift current of the four partitions on the tester supply. Partition p's clock
+port carries clk in func and bist and shift_clk p in shift and capture, through
+one ``mfp_clock_mux`` each. The top's own flip-flops and the ring node's have a
+clock mux each as well, both on shift_clk0, because one mux cannot serve two
+source clocks.
+
+scan_en and test_mode feed flip-flops on four clocks 1.25 ns apart, so no
+single port delay can serve them. They change only while test_clk is stopped,
+and timing holds them by case analysis in every mode.
+
+In capture, paths between the top (shift_clk0) and partition 1, and from
+partition 3 back to the top one period later, see a 1.25 ns window less
+150 ps of uncertainty and 150 ps of stagger tolerance. The partition
+boundary is registered at both ends, and boundary paths keep at least 50 ps of
+functional slack for this.
+
+Crossings
+---------
+
+==========================  ===========================  =====================
+Crossing                    From, to                     Scheme
+==========================  ===========================  =====================
+commit request              ring_clk to clk              two-flop synchronizer
+commit acknowledge          clk to ring_clk              two-flop synchronizer
+shadow set                  ring_clk to clk              qualified by request
+ring reset seen by the core ring_rst_n to clk            two-flop synchronizer
+rst_n                       pin to clk                   reset synchronizer
+ring_rst_n                  pin to ring_clk              reset synchronizer
+bist_start                  pin to clk                   two-flop synchronizer
+==========================  ===========================  =====================
+
+The shadow set is frozen from the commit write until one ring_clk cycle after
+the request falls, which is longer than the core takes to see the request
+fall (three clk cycles), so the copy, made in one clk cycle while the
+synchronized request is high, always reads a stable set.
+
+Resets
+------
+
+Each reset input is asynchronous, synchronized in its own domain by two
+flip-flops and applied synchronously. No flip-flop has an asynchronous reset,
+because the kit's scan flip-flops have none. The minimum lengths (16 clk
+cycles for rst_n, 8 ring_clk cycles for ring_rst_n) cover the synchronizer,
+the reset distribution register and the longest handshake that each reset
+must clear. The behaviour of each reset alone is given in the interface
+specification.
+
+Scan and BIST
+-------------
+
+The design has full scan. Scan flip-flops replace the plain ones in the
+layout, before placement, and are stitched by placement after global
+placement: ten chains in each partition and six at the top, each within one
+level and one shift clock, balanced within 2%. The two flip-flops of the
+Johnson counter stay out of the chains, because their state makes the shift
+clocks. Clock gates take scan_en as their test enable. SRAM and register-file
+enables are held off while test_mode is high.
+
+The memory BIST is written as RTL: ``mfp_sram_bist`` in each partition tests
+its eight SRAMs, and ``mfp_rf_bist`` at the top tests the eight register
+files, all at 1 GHz and in parallel.
+
+Floorplan
+---------
+
+The top is about 408 x 272 um, a 1.5:1 rectangle with its long side east-west.
+The four partitions, about 140 x 124 um each, stand in a 2 x 2 grid, all in
+orientation R0, with 12 um channels between the columns and between the rows.
+A west column of about 25 um holds ingress, depth-to-weight and broadcast, with
+the ring node at its south end. An east column of about 90 um holds the
+sequencer and its eight register files below a 70 x 70 um keep-out at the
+north-east corner, which belongs to the display PHY's PLL and takes no cells,
+routing, straps or bumps. Test control sits at the south centre. The width
+adds up as 25 + 140 + 12 + 140 + 90 = 407 um, and the height as
+124 + 12 + 124 = 260 um plus the margins of the core.
+
+RGB-D input is on the west edge and the output stream on the east edge. Ring,
+scan, test and BIST ports and the clocks and resets are on the south edge.
+
+The partition's broadcast pins are on its west edge, and its pixel, credit and
+bc_ready pins on its east edge. The west partitions take the broadcast
+straight from the west column. The east partitions take it through the central
+horizontal channel, which also carries the west partitions' pixel outputs east:
+about 230 signals with their repeaters, on M2, M4 and M6. North-south top
+signals cross the partitions on M7.
+
+Inside a partition the eight SRAMs stand in facing pairs (MY beside R0, pins
+facing a shared pin channel of about 10 um), four along the north edge and
+four along the south edge, flush with the core edge. Logic fills the middle
+band, with the tap mux next to the pin channels. The partition's utilization
+(cells, taps and macros over the core) is 54%.
+
+Routing layers: partitions use M1 to M6 and the top M2 to M7; M8 and M9 carry
+power only.
+
+Power grid
+----------
+
+Partition: M1 and M2 rails, M5 and M6 straps, supply pins on M6.
+
+Top: M1 and M2 rails and M5 and M6 straps in the top's own regions and
+channels, a macro grid for the register files, M7 straps that join the
+partitions' M6 and the top's M6, and M8 and M9 straps at full width through
+every bump site, fed from VDD and VSS bumps on a 50 um checkerboard. No bump or
+strap lies over the keep-out.
+
+Static IR drop. The requirement is 3% at 1.25 times the workload power, which
+is 2.4% at the measured power. It is shared as 0.4% for the partition and 2.0%
+for the top, because the drops of the two levels add. The partition's share is
+small because its grid is short and dense; the top's grid carries the current
+of all four partitions from bumps whose same-rail pitch on a 50 um
+checkerboard is 70.7 um.
+
+SRAM power for this analysis is 1.8 mW for each 256 x 64 SRAM and 1.0 mW for
+each 64 x 64 register file in func, and 0.2 mW for every macro in shift. The
+macros' Liberty views already carry about 2.7 mW of clock-pin energy each at
+1 GHz, so the power and IR runs read a copy of those views, made at build time,
+without internal and leakage power, and the specified figures are added on
+top. The partition's power is that of ``u_plane1``, a middle plane, which
+carries weight on twice as many pixels as an outer plane under an even depth
+spread.
+
+Budgets
+-------
+
+=====================================  ========================================
+Item                                   Budget
+=====================================  ========================================
+cells                                  partition 27,000, top 18,000 (estimates)
+partition utilization                  54%
+top channels                           at most 12 um between partitions
+SLVT cells                             at most 32% at each level
+hold buffers                           under 8% of cell area at each level
+uncertainty, setup / hold              clk 30 / 10 ps, shift and test clocks
+                                       150 / 10 ps, ring_clk 300 / 10 ps
+s_axis, m_axis port delay              450 ps, 500 ps (func and bist)
+ring port delay                        4.0 ns in every mode
+other ports in shift and capture       2.0 ns
+partition boundary                     registered at both ends, 55% of the
+                                       period for the outside
+shift stagger                          1.25 ns +/- 150 ps between partitions
+                                       p and p+1 at their flip-flops, SS and FF
+static IR drop                         partition 0.4%, top 2.0% of VDD at the
+                                       measured power, SS
+SRAM hold                              SRAM clock pins clocked early rather than
+                                       padding about 600 inputs with buffers
+=====================================  ========================================
