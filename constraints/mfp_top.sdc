@@ -1,0 +1,155 @@
+source /opt/signoff/sdc.tcl
+
+# The layout flow reads this file with SIGNOFF_MODE unset. It then times the
+# functional clocks with scan_en, test_mode and bist_mode free, so that the
+# resizer also sees the shift hops and the BIST paths.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+if {$mode ni {flow func shift capture bist}} {
+  error "mfp_top.sdc: unknown mode $mode"
+}
+set scan_mode [expr {$mode in {shift capture}}]
+
+# functional clocks
+if {!$scan_mode} {
+  create_clock -name clk -period 1000 [get_ports clk]
+  set_clock_uncertainty -setup 30 [get_clocks clk]
+  set_clock_uncertainty -hold 10 [get_clocks clk]
+
+  create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+  set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+  set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+  set core_clock clk
+  set ring_clock ring_clk
+}
+
+# test clocks
+# test_clk runs the two-flop Johnson counter in every mode; the counter is
+# held clear while test_mode is low. Its four phases, Q0, Q1, ~Q0 and ~Q1,
+# enter the clock muxes on B1, and the muxes of the top's flops and of the
+# ring node take phase 0.
+create_clock -name test_clk -period 1250 [get_ports test_clk]
+set_clock_uncertainty -setup 150 [get_clocks test_clk]
+set_clock_uncertainty -hold 10 [get_clocks test_clk]
+if {$scan_mode} {
+  set phase_edges {{1 5 9} {3 7 11} {5 9 13} {7 11 15}}
+  set phase_muxes {{u_core_clock_mux u_ring_clock_mux u_plane0_clock_mux}
+                   u_plane1_clock_mux u_plane2_clock_mux u_plane3_clock_mux}
+  foreach phase {0 1 2 3} {
+    set pins {}
+    foreach mux [lindex $phase_muxes $phase] {
+      lappend pins [get_pins u_test_ctrl/$mux/u_mux/B1]
+    }
+    # shift clock of partition p, from the counter through its mux input
+    create_generated_clock -name shift_clk$phase -source [get_ports test_clk] \
+      -edges [lindex $phase_edges $phase] $pins
+    set_clock_uncertainty -setup 150 [get_clocks shift_clk$phase]
+    set_clock_uncertainty -hold 10 [get_clocks shift_clk$phase]
+  }
+
+  set core_clock shift_clk0
+  set ring_clock shift_clk0
+}
+
+# test controls
+set static_inputs [get_ports {scan_en test_mode bist_mode}]
+set held [dict create func {0 0 0} shift {1 1 0} capture {1 0 0} bist {0 0 1}]
+if {$mode ne "flow"} {
+  lassign [dict get $held $mode] test_mode scan_en bist_mode
+
+  # test_mode changes only while test_clk is stopped, because it feeds flops on four shift phases 1.25 ns apart
+  set_case_analysis $test_mode [get_ports test_mode]
+  # scan_en changes only while test_clk is stopped, because no single input delay can serve four shift phases
+  set_case_analysis $scan_en [get_ports scan_en]
+  # bist_mode changes only while rst_n is low
+  set_case_analysis $bist_mode [get_ports bist_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# fakeregfile_64x64 has a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# asynchronous inputs
+# rst_n, ring_rst_n and bist_start are asynchronous pins, each taken by a
+# two-flop synchronizer. The bound keeps the wire to the first stage short.
+set_max_delay 1000 -from [get_ports {rst_n ring_rst_n bist_start}]
+# no hold relation exists to an asynchronous pin
+set_false_path -hold -from [get_ports {rst_n ring_rst_n bist_start}]
+
+# clock crossings
+if {!$scan_mode} {
+  # The commit request enters mfp_config_sync through its synchronizer, and
+  # the shadow set is copied only while the synchronized request is high and
+  # the set is frozen, so one clk period bounds every ring path into it.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells u_config_sync/*]
+  # qualified crossing, no hold relation between the clocks
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_config_sync/*]
+  # The acknowledge returns through the ring node's synchronizer.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_ring_node/u_acknowledge_sync/*]
+  # synchronized crossing, no hold relation between the clocks
+  set_false_path -hold -from [get_clocks clk] -to [get_cells u_ring_node/u_acknowledge_sync/*]
+}
+
+# ports
+# RGB-D input 450 ps and output stream 500 ps in the functional modes, ring
+# 4.0 ns in every mode, every other timed port 2.0 ns in the scan modes.
+set core_outside [at_mean_arrival $core_clock]
+set ring_outside [at_mean_arrival $ring_clock]
+set ring_inputs [get_ports {ring_in_data* ring_in_valid}]
+set ring_outputs [get_ports {ring_out_data* ring_out_valid}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+set video_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready}]
+set video_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tdest* m_axis_tvalid m_axis_tlast m_axis_tuser}]
+set status_outputs [get_ports {bist_done bist_fail}]
+if {$scan_mode} {
+  set_input_delay {*}$core_outside -max 2000 $video_inputs
+  set_output_delay {*}$core_outside -max 2000 [concat $video_outputs $status_outputs]
+} else {
+  set_input_delay {*}$core_outside -max 450 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser}]
+  set_input_delay {*}$core_outside -max 500 [get_ports m_axis_tready]
+  set_output_delay {*}$core_outside -max 450 [get_ports s_axis_tready]
+  set_output_delay {*}$core_outside -max 500 [get_ports {m_axis_tdata* m_axis_tdest* m_axis_tvalid m_axis_tlast m_axis_tuser}]
+  set_output_delay {*}$core_outside -max 500 $status_outputs
+}
+set_input_delay {*}$core_outside -min 0 $video_inputs
+set_output_delay {*}$core_outside -min 0 [concat $video_outputs $status_outputs]
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_outside -max 500 $static_inputs
+  set_input_delay {*}$core_outside -min 0 $static_inputs
+}
+
+# scan ports
+# Chains 0 to 5 are the top's and shift on phase 0, chains 6+10p to 15+10p
+# belong to partition p and shift on its phase.
+set scan_outside [dict create]
+foreach phase {0 1 2 3} {
+  dict set scan_outside $phase [expr {$scan_mode ? [at_mean_arrival shift_clk$phase] : $core_outside}]
+}
+set scan_budget [expr {$scan_mode ? 2000 : 500}]
+for {set chain 0} {$chain < 46} {incr chain} {
+  set outside [dict get $scan_outside [expr {$chain < 6 ? 0 : ($chain - 6) / 10}]]
+  set_input_delay {*}$outside -max $scan_budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}

@@ -1,0 +1,62 @@
+MFP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MFP_FLOW := $(MFP_ROOT)/flow
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM = asap7
+export DESIGN_NAME = mfp_plane
+export DESIGN_NICKNAME = mfp_plane
+
+# libraries
+# LVT first: flops and clock buffers come from the first flavour named.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# for the typical timing view only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# synthesis
+MFP_PLANE_RTL ?= $(sort $(wildcard $(MFP_ROOT)/rtl/plane/*.sv))
+export VERILOG_FILES = $(MFP_ROOT)/rtl/common/mfp_clock_gate.sv \
+                       $(MFP_ROOT)/rtl/common/mfp_sram_256x64.sv \
+                       $(MFP_ROOT)/rtl/common/mfp_sync.sv \
+                       $(MFP_PLANE_RTL)
+export SDC_FILE = $(MFP_ROOT)/constraints/mfp_plane.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The stock adder map and the ABC pass inside synth leave the multipliers
+# slow at 1 GHz.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export DIE_AREA = 0 0 148.068 131.76
+export CORE_AREA = 2.16 2.16 145.908 129.6
+export FOOTPRINT_TCL = $(MFP_FLOW)/mfp_plane/pins.tcl
+export MACRO_PLACEMENT_TCL = $(MFP_FLOW)/mfp_plane/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(MFP_FLOW)/scan_replace.tcl
+# mfp_sync calls its second stage sync_out after synthesis
+export MFP_SCAN_EXCLUDE = *_sync/stage1* *_sync/sync_out*
+export PDN_TCL = $(MFP_FLOW)/mfp_plane/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MFP_FLOW)/post_cts.tcl
+export MFP_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,59 @@
+MFP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MFP_FLOW := $(MFP_ROOT)/flow
+MFP_VIEWS ?= $(MFP_ROOT)/build/flow/views
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM = asap7
+export DESIGN_NAME = mfp_top
+export DESIGN_NICKNAME = mfp_top
+
+# libraries
+# LVT first: flops and clock buffers come from the first flavour named.
+# mfp_plane comes from the partition's own flow, one view for each corner.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(MFP_VIEWS)/mfp_plane.lef
+export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib $(MFP_VIEWS)/mfp_plane_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib $(MFP_VIEWS)/mfp_plane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib $(MFP_VIEWS)/mfp_plane_fast.lib
+export GDS_ALLOW_EMPTY = fakeregfile.* mfp_plane
+
+# synthesis
+# mfp_plane takes its ports from its Liberty view and stays a black box.
+export VERILOG_FILES = $(sort $(wildcard $(MFP_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(MFP_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(MFP_ROOT)/constraints/mfp_top.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export DIE_AREA = 0 0 422.82 281.88
+export CORE_AREA = 2.16 2.16 420.66 279.72
+export FOOTPRINT_TCL = $(MFP_FLOW)/mfp_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(MFP_FLOW)/mfp_top/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(MFP_FLOW)/scan_replace.tcl
+# mfp_sync calls its second stage sync_out after synthesis; the Johnson
+# counter makes the shift clocks
+export MFP_SCAN_EXCLUDE = *_sync/stage1* *_sync/sync_out* u_test_ctrl/johnson_q*
+export PDN_TCL = $(MFP_FLOW)/mfp_top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MFP_FLOW)/post_cts.tcl
+export MFP_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15

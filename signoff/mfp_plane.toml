@@ -1,0 +1,42 @@
+include = "signoff/mfp_plane.limits.toml"
+design = "designs/mfp_plane.json"
+
+[files]
+synth = "build/flow/results/asap7/mfp_plane/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/mfp_plane/base/6_final.odb"
+gds = "build/flow/results/asap7/mfp_plane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mfp_plane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfp_plane.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mfp_plane.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/mfp_plane.sdc"]
+
+# Both ends of every boundary path are registers, and the top may use 55% of
+# the period outside the partition.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and are stitched in the layout"

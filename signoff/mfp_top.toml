@@ -1,0 +1,88 @@
+include = "signoff/mfp_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/mfp_top/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/mfp_top/base/6_final.odb"
+gds = "build/flow/results/asap7/mfp_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mfp_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfp_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mfp_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/mfp_top.sdc"]
+
+[[macro]]
+name = "mfp_plane"
+lef = "build/flow/views/mfp_plane.lef"
+gds = "build/flow/results/asap7/mfp_plane/base/6_final.gds"
+lib = { slow = "build/flow/views/mfp_plane_slow.lib", typical = "build/flow/views/mfp_plane_typical.lib", fast = "build/flow/views/mfp_plane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and are stitched in the layout"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each taken by a two-flop synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "asynchronous pin, two-flop synchronizer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request"]
+to = ["u_config_sync.u_request_sync.stage1"]
+reason = "commit request, four-phase handshake from ring_clk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.acknowledge"]
+to = ["u_ring_node.u_acknowledge_sync.stage1"]
+reason = "commit acknowledge, four-phase handshake from clk to ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.bands", "u_ring_node.height", "u_ring_node.depth*", "u_ring_node.recip*", "u_ring_node.plane*"]
+reason = "shadow set, frozen from commit to acknowledge and copied only while the synchronized request is high"
+
+# test_clk also runs in the functional modes, where it only holds the
+# Johnson counter clear.
+[[timing.clock]]
+name = ["test_clk"]
+modes = ["func", "bist"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.150]
+
+# Scan and BIST status ports in the functional modes: half the clk period
+# outside, like the output stream.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "bist_done", "bist_fail"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
