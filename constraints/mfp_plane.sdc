@@ -62,10 +62,14 @@ set outside [at_mean_arrival $clock]
 set budget [expr {0.55 * $period}]
 set inputs [get_ports {rst_n bc_data* bc_valid bc_cfg bc_sof bc_eol cr_return scan_in* bist_start}]
 set outputs [get_ports {bc_ready px_* scan_out* bist_done bist_fail}]
-if {$mode eq "flow"} {
-  set inputs [concat $inputs $static_inputs]
-}
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# In the flow the test controls are free, but static. They start at the
+# clock edge, which leaves their fanout trees the whole period.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 $static_inputs
+  set_input_delay {*}$outside -min 0 $static_inputs
+}

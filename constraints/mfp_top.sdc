@@ -133,8 +133,10 @@ if {$scan_mode} {
 }
 set_input_delay {*}$core_outside -min 0 $video_inputs
 set_output_delay {*}$core_outside -min 0 [concat $video_outputs $status_outputs]
+# In the flow the test controls are free, but static. They start at the
+# clock edge, which leaves their fanout trees the whole period.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_outside -max 500 $static_inputs
+  set_input_delay {*}$core_outside -max 0 $static_inputs
   set_input_delay {*}$core_outside -min 0 $static_inputs
 }
 

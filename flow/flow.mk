@@ -18,7 +18,7 @@ results = $(FLOW_BUILD)/results/asap7/$(1)/base
 logs = $(FLOW_BUILD)/logs/asap7/$(1)/base
 reports = $(FLOW_BUILD)/reports/asap7/$(1)/base
 run = $(call orfs,$(1),$(2)) run RUN_SCRIPT=$(MFP_ROOT)/flow/$(3) RUN_LOG_NAME_STEM=$(4)
-openroad = taskset -c $(2) openroad -threads $(NUM_CORES) -no_init -no_splash -exit
+openroad = taskset -c $(1) openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 
 # A stage runs again when one of its own scripts is newer than its database;
 # ORFS then rebuilds the stages after it. Reports and checks read the
@@ -31,6 +31,7 @@ PLANE_FLOORPLAN_INPUTS := $(MFP_ROOT)/flow/mfp_plane/config.mk \
   $(MFP_ROOT)/flow/mfp_plane/pins.tcl $(MFP_ROOT)/flow/scan_replace.tcl
 TOP_FLOORPLAN_INPUTS := $(MFP_ROOT)/flow/mfp_top/config.mk \
   $(MFP_ROOT)/flow/mfp_top/pins.tcl $(MFP_ROOT)/flow/scan_replace.tcl
+PLACE_INPUTS := $(MFP_ROOT)/flow/repair_place.tcl
 CTS_INPUTS := $(MFP_ROOT)/flow/post_cts.tcl
 
 .PHONY: plane-synth plane-floorplan plane-place plane-gp plane-cts plane-views \
@@ -51,6 +52,7 @@ plane-gp: plane-floorplan
 	$(call orfs,mfp_plane,$(PLANE_CPUS)) $(PLANE_RESULTS)/3_3_place_gp.odb
 
 plane-place: plane-floorplan
+	$(call stale,$(PLANE_RESULTS)/3_4_place_resized.odb,$(PLACE_INPUTS))
 	$(call orfs,mfp_plane,$(PLANE_CPUS)) place
 
 plane-cts: plane-place
@@ -106,6 +108,7 @@ top-floorplan: top-synth
 	$(call orfs,mfp_top,$(TOP_CPUS)) floorplan
 
 top-place: top-floorplan
+	$(call stale,$(TOP_RESULTS)/3_4_place_resized.odb,$(PLACE_INPUTS))
 	$(call orfs,mfp_top,$(TOP_CPUS)) place
 
 top-report:

@@ -49,6 +49,8 @@ foreach corner {slow fast} {
 # The test controls are static in every mode, and their flow budget only
 # sizes the fanout trees, so their paths are left out of the list.
 set static_inputs {scan_en test_mode bist_mode}
+set static_failures 0
+set static_worst 0.0
 puts $report "\nslack_ps  startpoint  endpoint"
 set by_module [dict create]
 set listed 0
@@ -59,6 +61,10 @@ foreach path_end $ends {
   set start [get_full_name [get_property $path_end startpoint]]
   set end [get_full_name [get_property $path_end endpoint]]
   if {$start in $static_inputs} {
+    if {$slack < 0} {
+      incr static_failures
+      set static_worst [expr {min($static_worst, $slack)}]
+    }
     continue
   }
   if {[incr listed] <= 40} {
@@ -75,6 +81,7 @@ foreach path_end $ends {
   dict set by_module $key [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
 }
 
+puts $report [format "\nfailing endpoints from the test controls: %d, worst %.1f ps" $static_failures $static_worst]
 puts $report "\nfailing endpoints by start and end module (slow corner)"
 puts $report [format "%-50s %6s %9s %10s" "start -> end" count worst_ps total_ps]
 foreach key [lsort [dict keys $by_module]] {

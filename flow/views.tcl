@@ -1,18 +1,33 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(MFP_STAGE)
-load_design $stage.odb [file tail [lindex [find_sdc_file $stage.odb] 1]]
+set sdc [lindex [find_sdc_file $stage.odb] 1]
+
+# The timing model would count the input ports' driving cell into every arc,
+# so the views are written from the stage's constraints without it.
+set input [open $sdc]
+set constraints [read $input]
+close $input
+set views $::env(MFP_VIEWS)
+set ideal_sdc $views/$::env(DESIGN_NAME)_$::env(CORNERS).sdc
+set output [open $ideal_sdc w]
+foreach line [split $constraints "\n"] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $output $line
+  }
+}
+close $output
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$stage.odb
+read_sdc $ideal_sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
-
-# The timing model would count the clock port's driving cell into every arc,
-# so the inputs are driven ideally here.
-set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-set views $::env(MFP_VIEWS)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef

@@ -54,6 +54,7 @@ export IO_PLACER_V = M5
 # placement
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
+export POST_RESIZE_TCL = $(MFP_FLOW)/repair_place.tcl
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

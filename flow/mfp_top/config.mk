@@ -8,9 +8,11 @@ export DESIGN_NAME = mfp_top
 export DESIGN_NICKNAME = mfp_top
 
 # libraries
-# LVT first: flops and clock buffers come from the first flavour named.
+# LVT first: flops and clock buffers come from the first flavour named. With
+# SLVT allowed, ABC mapped 41% of the top's cells to it, over the 32% limit,
+# and the top meets 1 GHz without it.
 # mfp_plane comes from the partition's own flow, one view for each corner.
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(MFP_VIEWS)/mfp_plane.lef
 export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib $(MFP_VIEWS)/mfp_plane_slow.lib
@@ -51,6 +53,7 @@ export IO_PLACER_V = M5
 # placement
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
+export POST_RESIZE_TCL = $(MFP_FLOW)/repair_place.tcl
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -67,14 +67,13 @@ set plane_height [ord::dbu_to_microns [$master getHeight]]
 # the channels aim a little under the 12 um they may not exceed.
 set channel 11.9
 set west_column 25.0
-set columns [list [expr {$core_left + $west_column}] [expr {$core_left + $west_column + $plane_width + $channel}]]
-set bottom [expr {$core_bottom + ($core_top - $core_bottom - 2 * $plane_height - $channel) / 2}]
-set rows [list $bottom [expr {$bottom + $plane_height + $channel}]]
+set left [snap [expr {$core_left + $west_column}] 0.054]
+set bottom [snap [expr {$core_bottom + ($core_top - $core_bottom - 2 * $plane_height - $channel) / 2}] 0.27]
+set columns [list $left [snap [expr {$left + $plane_width + $channel}] 0.054]]
+set rows [list $bottom [snap [expr {$bottom + $plane_height + $channel}] 0.27]]
 foreach plane $planes position {{0 0} {0 1} {1 0} {1 1}} {
   lassign $position column row
-  set x [snap [lindex $columns $column] 0.054]
-  set y [snap [lindex $rows $row] 0.27]
-  place_macro -macro_name $plane -location [list $x $y] -orientation R0
+  place_macro -macro_name $plane -location [list [lindex $columns $column] [lindex $rows $row]] -orientation R0
 }
 set east_column [expr {[lindex $columns 1] + $plane_width}]
 

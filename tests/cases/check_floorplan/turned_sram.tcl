@@ -5,7 +5,9 @@ read_db $::env(MFP_ODB)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "MY"} {
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setPlacementStatus LOCKED
     puts "turned [$inst getName] to R0"
     break
   }
