@@ -22,4 +22,5 @@ function:
 
 early: plane-early top-early
 
-ci: strip-rows-check function flow-ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Runs the landing checks: the elaboration check, the bench and mutants
+# through the sign-off command, and the flow through placement with its
+# checks. The bench and the flow run side by side on separate cores.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (last lines of $out/$name.log follow)"
+    tail -n 30 "$out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+step strip_rows scripts/check_strip_rows.sh
+
+taskset -c 8-14 signoff run signoff/mfp_top.toml --only lock,design,bench,mutants \
+  --out build/signoff-runs/function > "$out/function.log" 2>&1 &
+function_pid=$!
+
+step flow make -f flow/flow.mk flow-ci
+
+if wait "$function_pid"; then
+  echo "PASS function"
+  passed=$((passed + 1))
+else
+  echo "FAIL function"
+  failed=$((failed + 1))
+fi
+grep -E "^(PASS|FAIL|SIGNOFF)|note: survivor" "$out/function.log"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
