@@ -157,10 +157,6 @@ package mfp_model_pkg;
     return config_from_registers(reset_registers());
   endfunction
 
-  function automatic bit same_geometry(config_t first, config_t second);
-    return first.bands == second.bands && first.height == second.height;
-  endfunction
-
   // value that a read returns; unknown is set where the node's timing decides
   function automatic logic [15:0] read_value(register_file_t registers, logic [2:0][23:0] recip,
                                              logic [7:0] address);

@@ -111,27 +111,21 @@ package mfp_bench_pkg;
     source_image image;
     config_t candidates[$];
     int number;
+    int choices;
     int bands;
     int height;
     int index;
-    longint start_cycle;
     longint row_cycle[$];
-    longint band_first_cycle[$];
-    longint band_last_cycle[$];
 
-    function new(source_image image, config_t candidates[$], int number, longint start_cycle);
+    function new(source_image image, config_t candidates[$], int number);
       this.image = image;
       this.candidates = candidates;
       this.number = number;
+      this.choices = candidates.size();
       this.bands = int'(candidates[0].bands);
       this.height = int'(candidates[0].height);
       this.index = 0;
-      this.start_cycle = start_cycle;
       for (int i = 0; i < bands * height; i++) row_cycle.push_back(-1);
-      for (int b = 0; b < bands; b++) begin
-        band_first_cycle.push_back(-1);
-        band_last_cycle.push_back(-1);
-      end
     endfunction
 
     function int total();

@@ -30,7 +30,8 @@ module mfp_tb;
   typedef enum int {
     SINK_ALWAYS,
     SINK_RANDOM,
-    SINK_BURSTS
+    SINK_BURSTS,
+    SINK_STOPPED
   } sink_mode_t;
 
   typedef struct {
@@ -160,6 +161,7 @@ module mfp_tb;
   int source_index;
   int source_junk_left;
   int source_gap_percent = 0;
+  bit source_noise = 1'b0;
   int source_frames_started = 0;
   int frame_numbers = 0;
   longint source_stall_cycles = 0;
@@ -328,7 +330,7 @@ module mfp_tb;
                               candidates[i].height));
       end
     end
-    expected = new(frame.image, candidates, frame.number, clk_cycle);
+    expected = new(frame.image, candidates, frame.number);
     expected_queue.push_back(expected);
     if (candidates.size() > 1) frames_open++;
     if (trace) begin
@@ -379,6 +381,11 @@ module mfp_tb;
       presented_junk = 1'b0;
       presented_index = source_index;
       drive_source_beat = source_beat(source_current.image, source_current.height, source_index);
+      // tdata[95:92] and tlast carry nothing that the design may use
+      if (source_noise) begin
+        drive_source_beat.data[95:92] = 4'($urandom);
+        drive_source_beat.last = 1'($urandom);
+      end
     end
   endfunction
 
@@ -393,6 +400,7 @@ module mfp_tb;
           sink_burst_left--;
         end
       end
+      SINK_STOPPED: drive_sink_ready = 1'b0;
       default: drive_sink_ready = 1'b1;
     endcase
   endfunction
@@ -441,6 +449,15 @@ module mfp_tb;
         band_row_measurements++;
       end
     end
+    if (frame.choices > 1) begin
+      if (frame.candidates.size() == 1 && frame.candidates[0] == reset_config()) begin
+        $display("frame %0d could use either of %0d configurations and matched the reset one", frame.number,
+                 frame.choices);
+      end else begin
+        $display("frame %0d could use either of %0d configurations and matched %0d other than the reset one",
+                 frame.number, frame.choices, frame.candidates.size());
+      end
+    end
     last_frame_result = frame.candidates;
     expected_queue.pop_front();
     frames_checked++;
@@ -480,7 +497,6 @@ module mfp_tb;
     beat_position(survivors[0], frame.index, band, row, plane, beat);
     if (plane == 0 && beat == 0) frame.row_cycle[band * frame.height + row] = clk_cycle;
     if (row == 0 && plane == 0 && beat == 0) begin
-      frame.band_first_cycle[band] = clk_cycle;
       if (measure && last_band_end_cycle >= 0) begin
         fill = clk_cycle - last_band_end_cycle;
         band_fill_measurements++;
@@ -488,7 +504,6 @@ module mfp_tb;
       end
     end
     if (row == frame.height - 1 && plane == PLANES - 1 && beat == BEATS_PER_BURST - 1) begin
-      frame.band_last_cycle[band] = clk_cycle;
       last_band_end_cycle = clk_cycle;
     end
     frame.index++;
@@ -544,6 +559,9 @@ module mfp_tb;
       if (previous_out_pending && rst_n && !quiet) begin
         if (!m_axis_tvalid) fail("m_axis_tvalid fell before the beat was taken");
         else if (beat != previous_out_beat) fail("m_axis beat changed before it was taken");
+      end
+      if (m_axis_tvalid && rst_n && !quiet && expected_queue.size() == 0) begin
+        fail("m_axis_tvalid high with no frame in progress");
       end
       if (output_transfer) check_output_beat();
       if (bist_status_checks && rst_n && core_high_edges > 4 && (bist_done || bist_fail)) begin
@@ -863,7 +881,7 @@ module mfp_tb;
 
   task automatic ring_idle();
     int cycles = 0;
-    while ((host_queue.size() > 0 || ring_expected.size() > 0) && !failed) begin
+    while ((host_queue.size() > 0 || ring_expected.size() > 0 || presented_ring_valid) && !failed) begin
       @(posedge ring_clk);
       cycles++;
       if (cycles > 5000) fail("ring traffic did not drain");
@@ -1060,11 +1078,6 @@ module mfp_tb;
     cancel_window = 1'b0;
   endtask
 
-  function automatic config_t only_active();
-    if (active_set.size() != 1) bench_error("the active configuration is not known");
-    return active_set[0];
-  endfunction
-
   // configurations
 
   function automatic int signed_random(int range);
@@ -1123,8 +1136,11 @@ module mfp_tb;
   function automatic warp_t wild_warp();
     warp_t warp;
     int scale;
-    case ($urandom_range(5))
+    case ($urandom_range(8))
       0: warp = moderate_warp();
+      6: warp = make_warp(real'($urandom_range(300)), 0.0, -1.0, 0.0, 0.0, 1.0);
+      7: warp = make_warp(0.0, 0.0, 0.0, 1.0, 1.0, 0.0);
+      8: warp = make_warp(0.0, real'($urandom_range(40)), 1.0, 0.0, 0.0, -1.0);
       1: begin
         scale = $urandom_range(32'h14CCD, 32'h0B333);
         warp = moderate_warp();
@@ -1153,11 +1169,22 @@ module mfp_tb;
     config_t cfg;
     cfg = random_config(bands, height);
     for (int p = 0; p < PLANES; p++) cfg.warp[p] = wild_warp();
-    case ($urandom_range(3))
+    // close or equal depths give the largest reciprocals, and depths far above
+    // D2 then give the widest products
+    case ($urandom_range(5))
       0: begin
         for (int i = 0; i < 4; i++) cfg.depth[i] = 16'($urandom);
       end
       1: cfg.depth[2] = cfg.depth[1];
+      2: begin
+        cfg.depth[0] = 16'd1000;
+        cfg.depth[1] = 16'd2000;
+        cfg.depth[2] = 16'd3000;
+        cfg.depth[3] = 16'(3000 + $urandom_range(3));
+      end
+      3: begin
+        for (int i = 0; i < 4; i++) cfg.depth[i] = 16'(10 * i);
+      end
       default: ;
     endcase
     return normalize(cfg);
@@ -1274,6 +1301,7 @@ module mfp_tb;
     check_split(first, cfg);
     check_split(second, cfg);
     measure_start();
+    $display("FIGURE stream_start_ns %0.0f", $realtime);
     begin
       source_frame frame;
       frame = new(first, 3, 64, 0, frame_numbers++);
@@ -1282,6 +1310,7 @@ module mfp_tb;
       source_queue.push_back(frame);
     end
     wait_video_idle();
+    $display("FIGURE stream_end_ns %0.0f", $realtime);
     report_band_rows();
     report_band_fill();
   endtask
@@ -1310,6 +1339,7 @@ module mfp_tb;
     power_up();
     cfg = random_config(2, 20);
     configure(cfg);
+    source_noise = 1'b1;
     source_gap_percent = 30;
     sink_mode = SINK_RANDOM;
     sink_ready_percent = 70;
@@ -1319,12 +1349,23 @@ module mfp_tb;
     source_gap_percent = 10;
     sink_mode = SINK_BURSTS;
     send_frame(cfg, DEPTH_SPLIT, 7);
-    send_frame(cfg, DEPTH_ANY, 1);
+    send_frame(cfg, DEPTH_ANY, 5 * BEATS_PER_SOURCE_ROW + 13);
     wait_video_idle();
     source_gap_percent = 60;
     sink_mode = SINK_RANDOM;
     sink_ready_percent = 95;
     send_frame(cfg, DEPTH_ANY, 0);
+    wait_video_idle();
+
+    // a long stop fills every buffer back to the source
+    source_gap_percent = 0;
+    sink_mode = SINK_ALWAYS;
+    send_frame(cfg, DEPTH_ANY, 0);
+    send_frame(cfg, DEPTH_SPLIT, 0);
+    wait_beats(beats_checked + 700);
+    sink_mode = SINK_STOPPED;
+    repeat (6000) @(posedge clk);
+    sink_mode = SINK_BURSTS;
     wait_video_idle();
   endtask
 
@@ -1338,6 +1379,7 @@ module mfp_tb;
     first = random_config(1, 8);
     configure(first);
     check_register_map();
+    host_gap_percent = 30;
 
     // commit in the middle of a frame, then writes while busy (refused)
     send_frame(first);
@@ -1481,7 +1523,7 @@ module mfp_tb;
     // access in the first cycle after the reset, with and without leading beats
     core_reset_pulse(null, new_frame(reset_config()));
     wait_video_idle();
-    core_reset_pulse(null, new_frame(reset_config(), DEPTH_EDGES, 6));
+    core_reset_pulse(null, new_frame(reset_config(), DEPTH_EDGES, 3 * BEATS_PER_SOURCE_ROW + 6));
     wait_video_idle();
 
     // reset while a commit waits for its frame start
@@ -1494,6 +1536,16 @@ module mfp_tb;
     wait_commit_done();
     ring_write(REG_HEIGHT, 16'd32);
     ring_read(REG_HEIGHT, value);
+
+    // reset while the node still divides
+    pending = random_config(1, 16);
+    write_config(pending);
+    commit();
+    core_reset_pulse();
+    wait_request();
+    send_frame(pending);
+    wait_video_idle();
+    wait_commit_done();
 
     // reset at offsets through the copy and acknowledge
     foreach (offsets[i]) begin
@@ -1763,7 +1815,9 @@ module mfp_tb;
     test_mode = 1'b1;
     scan_en = 1'b1;
     #(5.0);
+    $display("FIGURE shift_start_ns %0.0f", $realtime);
     run_test_clock(2400, 1'b1);
+    $display("FIGURE shift_end_ns %0.0f", $realtime);
     #(5.0);
     scan_en = 1'b0;
     #(5.0);
@@ -1807,11 +1861,18 @@ module mfp_tb;
     register_file_t registers;
     logic [15:0] value;
     int frames;
+    int sent;
     power_up();
+    sent = source_frames_started;
     host_gap_percent = 20;
+    source_noise = 1'b1;
     check_register_map();
-    for (int i = 0; i < 8; i++) begin
-      cfg = wild_config($urandom_range(3, 1), $urandom_range(40, 1));
+    for (int i = 0; i < 9; i++) begin
+      case (i)
+        3: cfg = wild_config(1, $urandom_range(160, 100));
+        6: cfg = wild_config($urandom_range(20, 8), $urandom_range(2, 1));
+        default: cfg = wild_config($urandom_range(3, 1), $urandom_range(40, 1));
+      endcase
       registers = registers_from_config(cfg);
       if ($urandom_range(5) == 0) begin
         if (cfg.bands == 1) registers[REG_BANDS] = 16'hFF00;
@@ -1826,9 +1887,17 @@ module mfp_tb;
       sink_mode = sink_mode_t'($urandom_range(2));
       sink_ready_percent = $urandom_range(100, 30);
       frames = $urandom_range(2, 1);
-      for (int f = 0; f < frames; f++) send_frame(cfg, depth_mode_t'($urandom_range(2)), $urandom_range(4));
+      for (int f = 0; f < frames; f++) begin
+        send_frame(cfg, depth_mode_t'($urandom_range(2)),
+                   ($urandom_range(2) == 0) ? $urandom_range(24 * BEATS_PER_SOURCE_ROW) : $urandom_range(4));
+      end
+      sent += frames;
       for (int r = 0; r < 6; r++) ring_read(8'($urandom_range(8'h60)), value);
-      wait_video_idle();
+      // the next commit may land while these frames are still out, but only
+      // after each has started, so that every frame has one configuration
+      if ($urandom_range(1) == 0) wait_video_idle();
+      wait_frames_started(sent);
+      wait_commit_done();
     end
   endtask
 

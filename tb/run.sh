@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Builds the testbench with Verilator into build/bench and runs every entry.
-# Usage: tb/run.sh [test ...]   (default: every run of the list below)
 set -u
 cd "$(dirname "$0")/.."
 
