@@ -6,6 +6,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=build/ci
+flow_cpus=${CI_FLOW_CPUS:-0-3}
+function_cpus=${CI_FUNCTION_CPUS:-8-14}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -25,11 +27,11 @@ step() {
 
 step strip_rows scripts/check_strip_rows.sh
 
-taskset -c 8-14 signoff run signoff/mfp_top.toml --only lock,design,bench,mutants \
+taskset -c "$function_cpus" signoff run signoff/mfp_top.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff-runs/function > "$out/function.log" 2>&1 &
 function_pid=$!
 
-step flow make -f flow/flow.mk flow-ci
+step flow make -f flow/flow.mk flow-ci PLANE_CPUS="$flow_cpus" TOP_CPUS="$flow_cpus"
 
 if wait "$function_pid"; then
   echo "PASS function"
