@@ -86,6 +86,11 @@ the left and 16 to the right of its 96 output columns, so the range is 16
 columns left and 15 right (the right tap of a bilinear pair needs one more
 column). STRIP_ROWS is even and between 24 and 32, so that W/2 is whole and row
 parity keeps its meaning; an odd or out-of-range value stops elaboration.
+STRIP_ROWS is 32. The depth changes only counter widths and compare
+constants: generic synthesis of the partition gave 29,452 cells at 32 rows and
+29,493 at 24, and the mapped partition has 26,963 cells at 32 rows against an
+estimate of 27,000 (run records 001 and v01), so the widest pose range costs
+nothing.
 
 Band fill. The first output row of a band waits for source rows 0 to W/2,
 that is 16 rows or 1,024 beats with STRIP_ROWS = 32. Because source rows are
