@@ -267,9 +267,11 @@ Commit
 A write of 1 to CONTROL bit 0 starts a commit, and busy rises. The node
 computes R0 to R2 from DEPTH_0 to DEPTH_3 with a sequential divider (at most
 100 ring_clk cycles), then raises the commit request to the core, and request
-reads 1. The core copies the whole shadow set into its active configuration
-in the cycle in which it accepts the first beat of a frame (the frame start),
-and acknowledges. When the node sees the acknowledge it lowers the request,
+reads 1. A frame whose first beat the core accepts while it sees the request
+(the frame start) is marked for the new set. The core copies the whole shadow
+set into its active configuration when that beat enters the pipeline, after
+the previous frame's beats have left it, and then acknowledges. Every pixel of
+a frame is therefore weighted with one configuration. When the node sees the acknowledge it lowers the request,
 and one ring_clk cycle later clears busy.
 
 While busy is set the shadow set is frozen. A write to any register other
