@@ -14,9 +14,25 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [0:63];
 
+  // read fault for the memory BIST test: with +regfile_fault_ns=T (and
+  // optionally +regfile_fault_end_ns=U) read data bit 63 is stuck at 0 from
+  // T until U; without the plusarg the model is exact
+  real fault_start_ns = -1.0;
+  real fault_end_ns = -1.0;
+
+  initial begin
+    if (!$value$plusargs("regfile_fault_ns=%f", fault_start_ns)) fault_start_ns = -1.0;
+    if (!$value$plusargs("regfile_fault_end_ns=%f", fault_end_ns)) fault_end_ns = -1.0;
+  end
+
+  function automatic logic fault_active();
+    return fault_start_ns >= 0.0 && $realtime >= fault_start_ns * 1ns
+           && (fault_end_ns < 0.0 || $realtime < fault_end_ns * 1ns);
+  endfunction
+
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] & {~fault_active(), 63'h7FFF_FFFF_FFFF_FFFF};
     end
   end
 

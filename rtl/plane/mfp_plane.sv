@@ -299,7 +299,16 @@ module mfp_plane #(
     .bist_fail    (bist_fail)
   );
 
-  pixel_latency: assert property (@(posedge clk) disable iff (reset) px_valid == $past(coord_valid, 9))
+  // assertions start at the first reset, because the state before it is random
+  logic assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      assertions_on <= 1'b1;
+    end
+  end
+
+  pixel_latency: assert property (@(posedge clk) disable iff (reset || !assertions_on) px_valid == $past(coord_valid, 9))
     else $error("pixel latency from the coordinate register is not 9 cycles");
 
 endmodule

@@ -241,10 +241,19 @@ module mfp_strip_write #(
     end
   end
 
-  queue_overflow: assert property (@(posedge clk) disable iff (reset) !word_valid || !(&entry_valid))
+  // assertions start at the first reset, because the state before it is random
+  logic assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      assertions_on <= 1'b1;
+    end
+  end
+
+  queue_overflow: assert property (@(posedge clk) disable iff (reset || !assertions_on) !word_valid || !(&entry_valid))
     else $error("strip write queue overflow");
 
-  write_to_read_bank: assert property (@(posedge clk) disable iff (reset) !write_valid || !read_banks[write_bank])
+  write_to_read_bank: assert property (@(posedge clk) disable iff (reset || !assertions_on) !write_valid || !read_banks[write_bank])
     else $error("write granted to a bank that is read");
 
 endmodule

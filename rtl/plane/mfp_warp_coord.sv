@@ -564,18 +564,27 @@ module mfp_warp_coord #(
     window_row_count[1] <= row_count + {{2{row_offset[5]}}, row_offset} + {7'b0, row_step};
   end
 
-  credit_never_negative: assert property (@(posedge clk) disable iff (reset) !issue || credits != 9'd0)
+  // assertions start at the first reset, because the state before it is random
+  logic assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      assertions_on <= 1'b1;
+    end
+  end
+
+  credit_never_negative: assert property (@(posedge clk) disable iff (reset || !assertions_on) !issue || credits != 9'd0)
     else $error("pixel issued without a credit");
 
-  credit_bound: assert property (@(posedge clk) disable iff (reset) credits <= 9'd256)
+  credit_bound: assert property (@(posedge clk) disable iff (reset || !assertions_on) credits <= 9'd256)
     else $error("more than 256 credits");
 
   for (genvar tap = 0; tap < 2; tap++) begin : g_row_check
-    row_written: assert property (@(posedge clk) disable iff (reset)
+    row_written: assert property (@(posedge clk) disable iff (reset || !assertions_on)
                                   !window_row_ok[tap] || 8'(rows_written - window_row_count[tap] - 8'd1) < 8'd128)
       else $error("tap row read before it is written");
 
-    row_kept: assert property (@(posedge clk) disable iff (reset)
+    row_kept: assert property (@(posedge clk) disable iff (reset || !assertions_on)
                                !window_row_ok[tap] || 8'(window_row_count[tap] - oldest_row) < 8'd128)
       else $error("tap row read after the writer may replace it");
   end

@@ -162,6 +162,15 @@ module mfp_broadcast #(
     end
   end
 
-  skid_never_overflows : assert property (@(posedge clk) disable iff (!reset_n) !(weighted_valid && !pop && fill == (PointerBits+1)'(DEPTH)));
+  // assertions start at the first reset, because the state before it is random
+  logic assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_on <= 1'b1;
+    end
+  end
+
+  skid_never_overflows : assert property (@(posedge clk) disable iff (!reset_n || !assertions_on) !(weighted_valid && !pop && fill == (PointerBits+1)'(DEPTH)));
 
 endmodule

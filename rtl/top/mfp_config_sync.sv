@@ -121,6 +121,15 @@ module mfp_config_sync (
     assign active_warp[160*p +: 160] = warp;
   end
 
-  copy_needs_request : assert property (@(posedge clk) !(copy && !request_sync));
+  // assertions start at the first reset, because the state before it is random
+  logic assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_on <= 1'b1;
+    end
+  end
+
+  copy_needs_request : assert property (@(posedge clk) disable iff (!reset_n || !assertions_on) !(copy && !request_sync));
 
 endmodule

@@ -145,7 +145,16 @@ module mfp_ingress #(
     beat_data <= entry[read_slot][91:0];
   end
 
-  outstanding_bounded : assert property (@(posedge clk) disable iff (!reset_n) outstanding <= CountBits'(CREDITS));
-  no_overflow : assert property (@(posedge clk) disable iff (!reset_n) !(push && fill == 2'd2));
+  // assertions start at the first reset, because the state before it is random
+  logic assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_on <= 1'b1;
+    end
+  end
+
+  outstanding_bounded : assert property (@(posedge clk) disable iff (!reset_n || !assertions_on) outstanding <= CountBits'(CREDITS));
+  no_overflow : assert property (@(posedge clk) disable iff (!reset_n || !assertions_on) !(push && fill == 2'd2));
 
 endmodule

@@ -318,6 +318,15 @@ module mfp_ring_node (
   assign shadow_depth = {depth[2], depth[1], depth[0]};
   assign shadow_recip = {recip[2], recip[1], recip[0]};
 
-  no_write_while_busy : assert property (@(posedge clk) disable iff (!reset_n) !(busy && shadow_write));
+  // assertions start at the first reset, because the state before it is random
+  logic assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_on <= 1'b1;
+    end
+  end
+
+  no_write_while_busy : assert property (@(posedge clk) disable iff (!reset_n || !assertions_on) !(busy && shadow_write));
 
 endmodule

@@ -182,8 +182,17 @@ module mfp_sequencer (
 
   assign m_axis_tdata = {2'd0, out_pixels[119:90], 2'd0, out_pixels[89:60], 2'd0, out_pixels[59:30], 2'd0, out_pixels[29:0]};
 
-  buffer_never_overflows : assert property (@(posedge clk) disable iff (!reset_n) !(tag2_valid && !load_out && fill == 3'(BufferDepth)));
-  slots_bounded : assert property (@(posedge clk) disable iff (!reset_n) slots_used <= Slots);
-  burst_within_24 : assert property (@(posedge clk) disable iff (!reset_n) burst_beat <= 5'd23);
+  // assertions start at the first reset, because the state before it is random
+  logic assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_on <= 1'b1;
+    end
+  end
+
+  buffer_never_overflows : assert property (@(posedge clk) disable iff (!reset_n || !assertions_on) !(tag2_valid && !load_out && fill == 3'(BufferDepth)));
+  slots_bounded : assert property (@(posedge clk) disable iff (!reset_n || !assertions_on) slots_used <= Slots);
+  burst_within_24 : assert property (@(posedge clk) disable iff (!reset_n || !assertions_on) burst_beat <= 5'd23);
 
 endmodule

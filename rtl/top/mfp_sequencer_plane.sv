@@ -152,7 +152,16 @@ module mfp_sequencer_plane (
     .write_data    (rf_write_data1)
   );
 
-  stored_within_buffer : assert property (@(posedge clk) disable iff (!reset_n) stored <= 7'd64);
-  read_only_stored : assert property (@(posedge clk) disable iff (!reset_n) !(read_issue && !beat_ready));
+  // assertions start at the first reset, because the state before it is random
+  logic assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_on <= 1'b1;
+    end
+  end
+
+  stored_within_buffer : assert property (@(posedge clk) disable iff (!reset_n || !assertions_on) stored <= 7'd64);
+  read_only_stored : assert property (@(posedge clk) disable iff (!reset_n || !assertions_on) !(read_issue && !beat_ready));
 
 endmodule
