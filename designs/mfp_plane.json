@@ -55,7 +55,18 @@
     "seconds": 40,
     "instance": "dut.u_plane1",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=magnify",
+      "+test=backpressure +seed=3",
+      "+test=commit +seed=4",
+      "+test=small_frames +seed=5",
+      "+test=pose",
+      "+test=core_reset +seed=7",
+      "+test=ring_reset +seed=8",
+      "+test=resets +seed=9",
+      "+test=bist +sram_fault_ns=11000 +sram_fault_end_ns=14500 +regfile_fault_ns=14500 +regfile_fault_end_ns=18000",
+      "+test=shift +seed=11",
+      "+test=random +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -385,6 +385,20 @@ partition p. Their contents are given by the chain definition that the layout
 flow writes. While test_mode is high the SRAM and register-file enables are
 held off, so the macros keep their contents and take no part in scan.
 
+In capture mode (test_mode high, scan_en low) the functional logic runs on
+the shift clocks. The top and the ring node are clocked by shift_clk0, so
+the ports that follow clk or ring_clk in the functional mode are sampled and
+driven at the rising edges of shift_clk0 instead, and every rule on this page
+that counts clk or ring_clk cycles counts shift_clk0 cycles. This covers the
+minimum reset lengths, the ring's forwarding of each word one cycle later and
+the words dropped after a ring reset. Each partition runs on its own shift
+clock and takes broadcast beats only while that clock runs, so a frame flows
+in capture mode only when all four shift clocks run. Because the macros are
+held off, m_axis_tdata and m_axis_tuser, which pass through the register
+files, are undefined in capture mode. s_axis_tready, m_axis_tvalid,
+m_axis_tdest and m_axis_tlast follow the functional rules, and ring reads
+return the register values.
+
 Partition interface
 -------------------
 

@@ -152,6 +152,7 @@ module mfp_tb;
   realtime core_fall_time = 0.0;
   bit video_checks = 1'b1;
   bit bist_status_checks = 1'b1;
+  bit capture_drive = 1'b0;
 
   source_frame source_queue[$];
   source_frame source_current;
@@ -578,7 +579,7 @@ module mfp_tb;
 
   always @(posedge clk) core_edge();
 
-  always @(negedge clk) begin
+  always @(negedge clk) if (!capture_drive) begin
     s_axis_tvalid = drive_source_valid;
     if (drive_source_valid) begin
       s_axis_tdata = drive_source_beat.data;
@@ -796,7 +797,7 @@ module mfp_tb;
 
   always @(posedge ring_clk) ring_edge();
 
-  always @(negedge ring_clk) begin
+  always @(negedge ring_clk) if (!capture_drive) begin
     if (host_queue.size() > 0 && ring_cycle + 1 >= host_queue[0].earliest
         && !(host_queue[0].earliest == 0 && host_gap_percent > 0 && $urandom_range(99) < host_gap_percent)) begin
       presented_ring_word = host_queue.pop_front();
@@ -1370,6 +1371,10 @@ module mfp_tb;
   endtask
 
   task automatic test_commit();
+    register_file_t registers;
+    register_file_t saved;
+    register_file_t pattern;
+    logic [7:0] addresses[$];
     config_t first;
     config_t second;
     config_t third;
@@ -1379,6 +1384,20 @@ module mfp_tb;
     first = random_config(1, 8);
     configure(first);
     check_register_map();
+
+    // every writable bit read back as one, then the previous values
+    saved = ring_registers;
+    pattern = ring_registers;
+    for (int a = 0; a < 256; a++) begin
+      if (register_mask(8'(a)) != 0) begin
+        pattern[a] = 16'hFFFF;
+        addresses.push_back(8'(a));
+      end
+    end
+    write_registers(pattern, 1'b1);
+    ring_read_all(addresses);
+    write_registers(saved, 1'b1);
+    ring_read_all(addresses);
     host_gap_percent = 30;
 
     // commit in the middle of a frame, then writes while busy (refused)
@@ -1427,6 +1446,19 @@ module mfp_tb;
     ring_write(REG_CONTROL, 16'h0000);
     read_status(value);
     send_frame(third);
+    wait_video_idle();
+
+    // zero in BANDS and HEIGHT is taken as one
+    registers = registers_from_config(random_config(1, 1));
+    registers[REG_BANDS] = 16'hFF00;
+    registers[REG_HEIGHT] = 16'hF000;
+    write_registers(registers, 1'b1);
+    commit();
+    wait_request();
+    send_frame(commit_config);
+    wait_video_idle();
+    wait_commit_done();
+    send_frame(commit_config);
     wait_video_idle();
   endtask
 
@@ -1721,9 +1753,53 @@ module mfp_tb;
     end
   endtask
 
+  real sram_fault_ns = -1.0;
+  real sram_fault_end_ns = -1.0;
+  real regfile_fault_ns = -1.0;
+  real regfile_fault_end_ns = -1.0;
+
+  // one BIST run, started at fault_ns or later when faults are expected
+  task automatic bist_run(bit faulty, string what, real fault_ns);
+    longint start;
+    if (faulty) begin
+      if (fault_ns < 0.0) begin
+        bench_error("test=bist needs +sram_fault_ns, +sram_fault_end_ns, +regfile_fault_ns and +regfile_fault_end_ns");
+        return;
+      end
+      if ($realtime > fault_ns) begin
+        bench_error($sformatf("fault time %0.0f ns is already past at %0.0f ns", fault_ns, $realtime));
+        return;
+      end
+      while ($realtime < fault_ns) @(posedge clk);
+    end
+    #(0.41);
+    bist_start = 1'b1;
+    start = clk_cycle;
+    while (!bist_done && !failed) begin
+      @(posedge clk);
+      if (clk_cycle - start > BIST_CYCLES) fail($sformatf("bist_done not high %0d cycles after bist_start", BIST_CYCLES));
+      if (bist_fail && !bist_done) fail("bist_fail high before bist_done");
+    end
+    $display("BIST run on a %s done after %0d cycles at %0.0f ns, bist_fail %0b", what, clk_cycle - start,
+             $realtime, bist_fail);
+    if (!faulty && sram_fault_ns >= 0.0 && $realtime > sram_fault_ns) begin
+      bench_error($sformatf("+sram_fault_ns=%0.0f falls in the fault-free run", sram_fault_ns));
+    end
+    if (bist_fail != faulty) fail($sformatf("bist_fail %0b at bist_done on a %s", bist_fail, what));
+    repeat (100) begin
+      @(posedge clk);
+      if (!bist_done) fail("bist_done fell while bist_start was high");
+      if (bist_fail != faulty) fail($sformatf("bist_fail changed to %0b while bist_done was high", bist_fail));
+    end
+    #(0.29);
+    bist_start = 1'b0;
+    repeat (10) @(posedge clk);
+    if (bist_done || bist_fail) fail("bist_done or bist_fail still high after bist_start fell");
+    repeat (20) @(posedge clk);
+  endtask
+
   task automatic test_bist();
     config_t cfg;
-    longint start;
     power_up();
     cfg = random_config(1, 8);
     configure(cfg);
@@ -1749,27 +1825,20 @@ module mfp_tb;
     rst_n = 1'b1;
     send_frame(reset_config());
     repeat (20) @(posedge clk);
-    for (int run = 0; run < 2; run++) begin
-      #(0.41);
-      bist_start = 1'b1;
-      start = clk_cycle;
-      while (!bist_done && !failed) begin
-        @(posedge clk);
-        if (clk_cycle - start > BIST_CYCLES) fail($sformatf("bist_done not high %0d cycles after bist_start", BIST_CYCLES));
-        if (bist_fail) fail("bist_fail high before bist_done");
-      end
-      $display("BIST run %0d done after %0d cycles", run, clk_cycle - start);
-      repeat (100) begin
-        @(posedge clk);
-        if (!bist_done) fail("bist_done fell while bist_start was high");
-        if (bist_fail) fail("bist_fail high on a fault-free design");
-      end
-      #(0.29);
-      bist_start = 1'b0;
-      repeat (10) @(posedge clk);
-      if (bist_done || bist_fail) fail("bist_done or bist_fail still high after bist_start fell");
-      repeat (20) @(posedge clk);
+
+    // clean run, then one with every SRAM faulty and one with every
+    // register file faulty (read faults of the macro models)
+    bist_run(1'b0, "fault-free design", -1.0);
+    bist_run(1'b1, "design with faulty SRAMs", sram_fault_ns);
+    if (sram_fault_end_ns < 0.0 || $realtime >= sram_fault_end_ns) begin
+      bench_error("+sram_fault_end_ns must end the SRAM faults before the register-file run");
     end
+    if (regfile_fault_ns < sram_fault_end_ns) bench_error("+regfile_fault_ns must follow +sram_fault_end_ns");
+    bist_run(1'b1, "design with faulty register files", regfile_fault_ns);
+    if (regfile_fault_end_ns < 0.0 || $realtime >= regfile_fault_end_ns) begin
+      bench_error("+regfile_fault_end_ns must end the register-file faults before video");
+    end
+    while ($realtime < sram_fault_end_ns || $realtime < regfile_fault_end_ns) @(posedge clk);
 
     @(posedge clk);
     #(period_ns * 0.3);
@@ -1787,14 +1856,168 @@ module mfp_tb;
     wait_video_idle();
   endtask
 
+  // test_clk rising edges since test_mode rose; shift_clk0 rises on edges
+  // 1, 5, 9 and so on
+  longint test_edges = 0;
+
   task automatic run_test_clock(int cycles, bit random_scan);
     repeat (cycles) begin
       #(TEST_PERIOD_NS / 2.0);
       test_clk = 1'b1;
+      if (test_mode) test_edges++;
       #(TEST_PERIOD_NS / 2.0);
       test_clk = 1'b0;
       if (random_scan) scan_in = {14'($urandom), $urandom};
     end
+  endtask
+
+  // capture mode: the top and the ring node run on shift_clk0, so the ports
+  // are sampled at its rising edges and driven half a test_clk period later
+
+  longint capture_edge = 0;
+  longint capture_core_release = -1;
+  longint capture_ring_release = -1;
+  logic [15:0] capture_ring_in[$];
+  logic [15:0] capture_ring_due[longint];
+  int capture_ring_responses = 0;
+  source_frame capture_frame;
+  int capture_in_index = 0;
+  int capture_out_index = 0;
+
+  task automatic capture_sample();
+    output_beat_t expected;
+    capture_edge++;
+
+    // ring: every word one shift_clk0 cycle after the edge that took it
+    if (capture_edge > 8) begin
+      if (capture_ring_due.exists(capture_edge)) begin
+        if (!ring_out_valid || ring_out_data !== capture_ring_due[capture_edge]) begin
+          fail($sformatf("capture mode: ring_out %0b 0x%04h at shift_clk0 edge %0d, expected 0x%04h",
+                         ring_out_valid, ring_out_data, capture_edge, capture_ring_due[capture_edge]));
+        end
+        capture_ring_responses++;
+        capture_ring_due.delete(capture_edge);
+      end else if (ring_out_valid) begin
+        fail($sformatf("capture mode: ring_out word 0x%04h with none due at shift_clk0 edge %0d", ring_out_data,
+                       capture_edge));
+      end
+    end
+    if (ring_in_valid) begin
+      if (capture_ring_release < 0 || capture_edge <= capture_ring_release + 3) bench_error("ring word sent in reset");
+      capture_ring_due[capture_edge + 2] = capture_ring_node(ring_in_data);
+    end
+
+    // stream: no beat taken in reset, bursts in the specified order; tdata
+    // and tuser pass through the register files, which are held off
+    if (capture_edge > 8 && s_axis_tready && (capture_core_release < 0 || capture_edge <= capture_core_release + 4)) begin
+      fail($sformatf("capture mode: s_axis_tready high in core reset (shift_clk0 edge %0d)", capture_edge));
+    end
+    if (capture_edge > 8 && m_axis_tvalid && capture_core_release < 0) fail("capture mode: m_axis_tvalid high in core reset");
+    if (s_axis_tvalid && s_axis_tready) capture_in_index++;
+    if (m_axis_tvalid && m_axis_tready) begin
+      if (capture_frame == null || capture_out_index >= output_beats(reset_config())) begin
+        fail("capture mode: m_axis beat with no frame in progress");
+      end else begin
+        expected = output_beat(reset_config(), capture_frame.image, capture_out_index);
+        if (m_axis_tdest != expected.dest || m_axis_tlast != expected.last) begin
+          fail($sformatf("capture mode: m_axis beat %0d has tdest %0d tlast %0b, expected %0d %0b",
+                         capture_out_index, m_axis_tdest, m_axis_tlast, expected.dest, expected.last));
+        end
+      end
+      capture_out_index++;
+    end
+  endtask
+
+  // the node's answer to one word, for packets that start on a header
+  bit capture_data_phase = 1'b0;
+  bit capture_read = 1'b0;
+  logic [7:0] capture_address;
+
+  function automatic logic [15:0] capture_ring_node(logic [15:0] word);
+    logic [15:0] result;
+    if (capture_data_phase) begin
+      capture_data_phase = 1'b0;
+      return capture_read ? read_value(reset_registers(), reset_config().recip, capture_address) : word;
+    end
+    capture_data_phase = 1'b1;
+    capture_read = ring_served(word) && word[15:14] == OP_READ;
+    capture_address = word[7:0];
+    result = ring_forward_header(word);
+    return result;
+  endfunction
+
+  task automatic capture_drive_inputs();
+    logic [15:0] word;
+    if (capture_frame != null && capture_in_index < source_beats(1, int'(reset_config().height))
+        && capture_core_release >= 0) begin
+      source_beat_t beat;
+      beat = source_beat(capture_frame.image, int'(reset_config().height), capture_in_index);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = beat.data;
+      s_axis_tlast = beat.last;
+      s_axis_tuser = beat.user;
+    end else begin
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata = {$urandom, $urandom, $urandom};
+      s_axis_tuser = 1'($urandom);
+    end
+    m_axis_tready = 1'b1;
+    if (capture_ring_in.size() > 0 && capture_ring_release >= 0 && capture_edge >= capture_ring_release + 3) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = capture_ring_in.pop_front();
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 16'($urandom);
+    end
+  endtask
+
+  task automatic capture_cycle();
+    if (test_edges % 4 != 0) bench_error("capture cycle not aligned to shift_clk0");
+    #(TEST_PERIOD_NS / 2.0);
+    capture_sample();
+    test_clk = 1'b1;
+    test_edges++;
+    #(TEST_PERIOD_NS / 2.0);
+    test_clk = 1'b0;
+    scan_in = {14'($urandom), $urandom};
+    capture_drive_inputs();
+    run_test_clock(3, 1'b1);
+  endtask
+
+  // both resets low in the functional mode, so that a partition whose shift
+  // clock never runs keeps bc_ready low, then released in capture mode
+  task automatic test_capture();
+    longint start;
+    capture_drive = 1'b1;
+    capture_frame = new_frame(reset_config(), DEPTH_ANY);
+    repeat (CORE_RESET_CYCLES + 4) capture_cycle();
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    capture_core_release = capture_edge;
+    capture_ring_release = capture_edge;
+
+    // reads of ID and HEIGHT, a read for a node further on, a served write
+    capture_ring_in = '{ring_header(OP_READ, 0, REG_ID), 16'h1234, ring_header(OP_READ, 0, REG_HEIGHT),
+                        16'h5678, ring_header(OP_READ, 2, REG_ID), 16'h9ABC,
+                        ring_header(OP_WRITE, 0, REG_HEIGHT) | 16'(1 << HEADER_DONE), 16'h0007};
+    start = capture_edge;
+    while ((capture_in_index < source_beats(1, int'(reset_config().height))
+            || capture_out_index < output_beats(reset_config()) || capture_ring_in.size() > 0
+            || capture_ring_due.size() > 0) && !failed) begin
+      capture_cycle();
+      if (capture_edge - start > 8000) begin
+        fail($sformatf("capture mode: %0d of %0d source beats taken and %0d of %0d output beats after %0d shift_clk0 cycles",
+                       capture_in_index, source_beats(1, int'(reset_config().height)), capture_out_index,
+                       output_beats(reset_config()), capture_edge - start));
+      end
+    end
+    if (capture_ring_responses != 8) fail($sformatf("capture mode: %0d ring words came back", capture_ring_responses));
+    $display("capture mode: %0d source beats, %0d output beats and %0d ring words in %0d shift_clk0 cycles",
+             capture_in_index, capture_out_index, capture_ring_responses, capture_edge - start);
+    repeat (4) capture_cycle();
+    s_axis_tvalid = 1'b0;
+    ring_in_valid = 1'b0;
+    capture_drive = 1'b0;
   endtask
 
   task automatic test_shift();
@@ -1806,14 +2029,23 @@ module mfp_tb;
     wait_video_idle();
     ring_idle();
 
-    // tester sequence: the counter is cleared with test_mode low, and
-    // scan_en and test_mode change only while test_clk is stopped
     video_checks = 1'b0;
     ring_checks = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_reset_fall();
+    ring_reset_fall();
+    repeat (RING_RESET_CYCLES + 2) @(posedge ring_clk);
+
+    // tester sequence: the counter is cleared with test_mode low, and
+    // scan_en and test_mode change only while test_clk is stopped
     run_test_clock(4, 1'b0);
     #(5.0);
     test_mode = 1'b1;
     scan_en = 1'b1;
+    test_edges = 0;
     #(5.0);
     $display("FIGURE shift_start_ns %0.0f", $realtime);
     run_test_clock(2400, 1'b1);
@@ -1821,7 +2053,7 @@ module mfp_tb;
     #(5.0);
     scan_en = 1'b0;
     #(5.0);
-    run_test_clock(4, 1'b1);
+    test_capture();
     #(5.0);
     scan_en = 1'b1;
     #(5.0);
@@ -1907,6 +2139,10 @@ module mfp_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("sram_fault_ns=%f", sram_fault_ns));
+    void'($value$plusargs("sram_fault_end_ns=%f", sram_fault_end_ns));
+    void'($value$plusargs("regfile_fault_ns=%f", regfile_fault_ns));
+    void'($value$plusargs("regfile_fault_end_ns=%f", regfile_fault_end_ns));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     ring_registers = reset_registers();

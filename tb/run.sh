@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 period_ns=1.0
 mkdir -p "$out"
 
@@ -19,7 +19,7 @@ runs=(
   "+test=core_reset +seed=7"
   "+test=ring_reset +seed=8"
   "+test=resets +seed=9"
-  "+test=bist"
+  "+test=bist +sram_fault_ns=11000 +sram_fault_end_ns=14500 +regfile_fault_ns=14500 +regfile_fault_end_ns=18000"
   "+test=shift +seed=11"
   "+test=random +seed=12"
 )
