@@ -20,51 +20,89 @@ reports = $(FLOW_BUILD)/reports/asap7/$(1)/base
 run = $(call orfs,$(1),$(2)) run RUN_SCRIPT=$(MFP_ROOT)/flow/$(3) RUN_LOG_NAME_STEM=$(4)
 openroad = taskset -c $(1) openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 
-# A stage runs again when one of its own scripts is newer than its database;
-# ORFS then rebuilds the stages after it. Reports and checks read the
-# databases as they are and rebuild nothing.
-stale = for input in $(2); do if [ $$input -nt $(1) ]; then rm -f $(1); fi; done
+# A stage runs again when the content of its inputs changes, whatever their
+# dates. flow/stamp.sh keeps a chained sha256 for each stage beside the
+# results. On a match it touches the results so that ORFS's own date rules
+# see them current; on a mismatch it removes the results from that stage on.
+comma := ,
+stamp = sh $(MFP_ROOT)/flow/stamp.sh $(1) $(call results,$(2)) $(call logs,$(2)) \
+  synth "$($(3)_SYNTH_INPUTS) DONT_USE=$(subst *,%,$(subst $(space),$(comma),$(DONT_USE)))" \
+  floorplan "$($(3)_FLOORPLAN_INPUTS)" place "$(PLACE_INPUTS)" cts "$(CTS_INPUTS)" \
+  route "$(ROUTE_INPUTS)" final "$(FINAL_INPUTS)"
+empty :=
+space := $(empty) $(empty)
 
 PLANE_RESULTS := $(call results,mfp_plane)
 TOP_RESULTS := $(call results,mfp_top)
-PLANE_FLOORPLAN_INPUTS := $(MFP_ROOT)/flow/mfp_plane/config.mk \
-  $(MFP_ROOT)/flow/mfp_plane/pins.tcl $(MFP_ROOT)/flow/scan_replace.tcl
-TOP_FLOORPLAN_INPUTS := $(MFP_ROOT)/flow/mfp_top/config.mk \
-  $(MFP_ROOT)/flow/mfp_top/pins.tcl $(MFP_ROOT)/flow/scan_replace.tcl
-PLACE_INPUTS := $(MFP_ROOT)/flow/repair_place.tcl
-CTS_INPUTS := $(MFP_ROOT)/flow/post_cts.tcl
+PLANE_SYNTH_INPUTS := $(MFP_ROOT)/flow/mfp_plane/config.mk $(MFP_ROOT)/constraints/mfp_plane.sdc \
+  $(addprefix $(MFP_ROOT)/rtl/common/,mfp_clock_gate.sv mfp_sram_256x64.sv mfp_sync.sv) \
+  $(sort $(wildcard $(MFP_ROOT)/rtl/plane/*.sv))
+TOP_SYNTH_INPUTS := $(MFP_ROOT)/flow/mfp_top/config.mk $(MFP_ROOT)/constraints/mfp_top.sdc \
+  $(sort $(wildcard $(MFP_ROOT)/rtl/common/*.sv $(MFP_ROOT)/rtl/top/*.sv)) \
+  $(VIEWS)/mfp_plane.lef $(VIEWS)/mfp_plane_slow.lib $(VIEWS)/mfp_plane_fast.lib
+PLANE_FLOORPLAN_INPUTS := $(addprefix $(MFP_ROOT)/flow/,mfp_plane/pins.tcl mfp_plane/macros.tcl \
+  mfp_plane/pdn.tcl scan_replace.tcl)
+TOP_FLOORPLAN_INPUTS := $(addprefix $(MFP_ROOT)/flow/,mfp_top/pins.tcl mfp_top/macros.tcl \
+  mfp_top/pdn.tcl scan_replace.tcl)
+PLACE_INPUTS := $(addprefix $(MFP_ROOT)/flow/,scan_stitch.tcl repair_place.tcl)
+CTS_INPUTS := $(addprefix $(MFP_ROOT)/flow/,pre_cts.tcl post_cts.tcl)
+ROUTE_INPUTS :=
+FINAL_INPUTS := $(addprefix $(MFP_ROOT)/flow/,final_rc.tcl)
 
-.PHONY: plane-synth plane-floorplan plane-place plane-gp plane-cts plane-views \
-  plane-report plane-checks plane-check-floorplan plane-early \
-  top-synth top-floorplan top-place top-report top-check-floorplan top-early \
-  check-floorplan-cases flow-ci
+.PHONY: plane-synth plane-floorplan plane-place plane-gp plane-cts plane-route plane-final \
+  plane-chains plane-shares plane-picture plane-views plane-report plane-checks plane-check-floorplan plane-early \
+  top-synth top-floorplan top-place top-cts top-route top-final top-chains top-shares top-stagger top-report \
+  top-check-floorplan top-early check-floorplan-cases flow-ci
 
 # partition
 plane-synth:
 	mkdir -p $(FLOW_BUILD)
+	$(call stamp,check,mfp_plane,PLANE)
 	$(call orfs,mfp_plane,$(PLANE_CPUS)) synth
+	$(call stamp,write,mfp_plane,PLANE)
 
 plane-floorplan: plane-synth
-	$(call stale,$(PLANE_RESULTS)/2_1_floorplan.odb,$(PLANE_FLOORPLAN_INPUTS))
 	$(call orfs,mfp_plane,$(PLANE_CPUS)) floorplan
+	$(call stamp,write,mfp_plane,PLANE)
 
 plane-gp: plane-floorplan
 	$(call orfs,mfp_plane,$(PLANE_CPUS)) $(PLANE_RESULTS)/3_3_place_gp.odb
 
 plane-place: plane-floorplan
-	$(call stale,$(PLANE_RESULTS)/3_4_place_resized.odb,$(PLACE_INPUTS))
 	$(call orfs,mfp_plane,$(PLANE_CPUS)) place
+	$(call stamp,write,mfp_plane,PLANE)
 
 plane-cts: plane-place
-	$(call stale,$(PLANE_RESULTS)/4_1_cts.odb,$(CTS_INPUTS))
 	$(call orfs,mfp_plane,$(PLANE_CPUS)) cts
+	$(call stamp,write,mfp_plane,PLANE)
 
-# Views of the partition for the top, one corner a session, written from the
-# clock tree database until the routed one exists. Before the tree the clock
-# port drives every flop directly, and the model would take that net's delay
-# as insertion delay.
-PLANE_VIEW_STAGE ?= 4_cts
-plane-views:
+plane-route: plane-cts
+	$(call orfs,mfp_plane,$(PLANE_CPUS)) route
+	$(call stamp,write,mfp_plane,PLANE)
+
+plane-final: plane-route
+	$(call orfs,mfp_plane,$(PLANE_CPUS)) finish
+	$(call stamp,write,mfp_plane,PLANE)
+
+# The chain definition is generated from the final database and committed.
+plane-chains: plane-final
+	MFP_LEVEL=mfp_plane MFP_ODB=$(PLANE_RESULTS)/6_final.odb MFP_CHAINS_FILE=$(MFP_ROOT)/flow/mfp_plane/scan_chains.txt \
+	  $(call openroad,$(PLANE_CPUS)) $(MFP_ROOT)/scripts/write_chains.tcl
+
+# hold-buffer and SLVT shares of the final layout
+plane-shares:
+	MFP_ODB=$(PLANE_RESULTS)/6_final.odb $(call openroad,$(PLANE_CPUS)) $(MFP_ROOT)/scripts/check_cell_shares.tcl
+
+plane-picture:
+	taskset -c $(PLANE_CPUS) klayout -zz -r $(MFP_ROOT)/scripts/layout_picture.py \
+	  -rd def=$(PLANE_RESULTS)/6_final.def -rd png=$(MFP_ROOT)/runs/plane-6_final.png -rd width=700
+
+# Views of the partition for the top, one corner a session, from the routed
+# database. CI writes them from the clock tree database instead
+# (PLANE_VIEW_STAGE=4_cts): before the tree the clock port drives every flop
+# directly, and the model would take that net's delay as insertion delay.
+PLANE_VIEW_STAGE ?= 6_final
+plane-views: $(if $(filter 4_cts,$(PLANE_VIEW_STAGE)),plane-cts,plane-final)
 	mkdir -p $(VIEWS)
 	for corner in slow fast typical; do \
 	  MFP_STAGE=$(PLANE_VIEW_STAGE) MFP_VIEWS=$(VIEWS) \
@@ -77,49 +115,105 @@ plane-report:
 plane-checks: plane-gp
 	MFP_STAGE=3_3_place_gp $(call run,mfp_plane,$(PLANE_CPUS),checks.tcl,3_3_checks)
 
+PLANE_CHECK_STAGE ?= 3_place
 plane-check-floorplan:
-	MFP_LEVEL=mfp_plane MFP_ODB=$(PLANE_RESULTS)/3_place.odb \
+	MFP_LEVEL=mfp_plane MFP_ODB=$(PLANE_RESULTS)/$(PLANE_CHECK_STAGE).odb MFP_CHAINS=10 \
 	  $(call openroad,$(PLANE_CPUS)) $(MFP_ROOT)/scripts/check_floorplan.tcl
 
 # The check must fail on a partition with one SRAM turned away from its pin
-# channel.
+# channel, and on one with a short scan chain.
 CASES := $(FLOW_BUILD)/cases
 check-floorplan-cases:
 	mkdir -p $(CASES)
 	MFP_ODB=$(PLANE_RESULTS)/3_place.odb MFP_BAD_ODB=$(CASES)/turned_sram.odb \
 	  $(call openroad,$(PLANE_CPUS)) $(MFP_ROOT)/tests/cases/check_floorplan/turned_sram.tcl
-	if MFP_LEVEL=mfp_plane MFP_ODB=$(CASES)/turned_sram.odb \
+	if MFP_LEVEL=mfp_plane MFP_ODB=$(CASES)/turned_sram.odb MFP_CHAINS=10 \
 	  $(call openroad,$(PLANE_CPUS)) $(MFP_ROOT)/scripts/check_floorplan.tcl > $(CASES)/turned_sram.log; then \
 	  cat $(CASES)/turned_sram.log; echo "check_floorplan passed a turned SRAM"; exit 1; fi
 	grep "FAIL .*pair .* not MY, R0" $(CASES)/turned_sram.log
+	MFP_ODB=$(PLANE_RESULTS)/3_place.odb MFP_BAD_ODB=$(CASES)/short_chain.odb \
+	  $(call openroad,$(PLANE_CPUS)) $(MFP_ROOT)/tests/cases/check_floorplan/short_chain.tcl
+	if MFP_LEVEL=mfp_plane MFP_ODB=$(CASES)/short_chain.odb MFP_CHAINS=10 \
+	  $(call openroad,$(PLANE_CPUS)) $(MFP_ROOT)/scripts/check_floorplan.tcl > $(CASES)/short_chain.log; then \
+	  cat $(CASES)/short_chain.log; echo "check_floorplan passed a short chain"; exit 1; fi
+	grep "FAIL chains of 100 to .* flops, not within 2%" $(CASES)/short_chain.log
 
-plane-early:
+plane-early: macro-libs
 	cd $(MFP_ROOT) && taskset -c $(PLANE_CPUS) signoff run signoff/mfp_plane.toml --early $(PLANE_RESULTS)/3_place.odb
 
 # top
 top-synth: $(VIEWS)/mfp_plane.lef
+	$(call stamp,check,mfp_top,TOP)
 	$(call orfs,mfp_top,$(TOP_CPUS)) synth
+	$(call stamp,write,mfp_top,TOP)
 
 $(VIEWS)/mfp_plane.lef:
 	$(MAKE) -f $(MFP_ROOT)/flow/flow.mk plane-views
 
 top-floorplan: top-synth
-	$(call stale,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_FLOORPLAN_INPUTS))
 	$(call orfs,mfp_top,$(TOP_CPUS)) floorplan
+	$(call stamp,write,mfp_top,TOP)
 
 top-place: top-floorplan
-	$(call stale,$(TOP_RESULTS)/3_4_place_resized.odb,$(PLACE_INPUTS))
 	$(call orfs,mfp_top,$(TOP_CPUS)) place
+	$(call stamp,write,mfp_top,TOP)
+
+top-cts: top-place
+	$(call orfs,mfp_top,$(TOP_CPUS)) cts
+	$(call stamp,write,mfp_top,TOP)
+
+top-route: top-cts
+	$(call orfs,mfp_top,$(TOP_CPUS)) route
+	$(call stamp,write,mfp_top,TOP)
+
+top-final: top-route
+	$(call orfs,mfp_top,$(TOP_CPUS)) finish
+	$(call stamp,write,mfp_top,TOP)
+
+top-chains: top-final
+	MFP_LEVEL=mfp_top MFP_ODB=$(TOP_RESULTS)/6_final.odb MFP_CHAINS_FILE=$(MFP_ROOT)/flow/mfp_top/scan_chains.txt \
+	  $(call openroad,$(TOP_CPUS)) $(MFP_ROOT)/scripts/write_chains.tcl
+
+# Shift stagger between successive partitions, one corner a session.
+TOP_STAGGER_STAGE ?= 6_final
+top-stagger:
+	status=0; for corner in slow fast; do \
+	  MFP_STAGE=$(TOP_STAGGER_STAGE) \
+	  $(call run,mfp_top,$(TOP_CPUS),../scripts/check_stagger.tcl,stagger_$$corner) CORNERS=$$corner || status=1; \
+	done; exit $$status
+
+top-shares:
+	MFP_ODB=$(TOP_RESULTS)/6_final.odb $(call openroad,$(TOP_CPUS)) $(MFP_ROOT)/scripts/check_cell_shares.tcl
 
 top-report:
 	MFP_STAGE=3_place $(call run,mfp_top,$(TOP_CPUS),report_paths.tcl,3_place_paths)
 
+TOP_CHECK_STAGE ?= 3_place
 top-check-floorplan:
-	MFP_LEVEL=mfp_top MFP_ODB=$(TOP_RESULTS)/3_place.odb \
+	MFP_LEVEL=mfp_top MFP_ODB=$(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb MFP_CHAINS=6 \
 	  $(call openroad,$(TOP_CPUS)) $(MFP_ROOT)/scripts/check_floorplan.tcl
 
 top-early:
 	cd $(MFP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/mfp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# Copies of the macros' Liberty without internal and leakage power, for the
+# sign-off power and drop runs.
+MACRO_LIBS := $(MFP_ROOT)/build/pd/macro_libs
+.PHONY: macro-libs
+macro-libs:
+	mkdir -p $(MACRO_LIBS)
+	for macro in fakeram_256x64 fakeregfile_64x64; do \
+	  python3 $(MFP_ROOT)/scripts/strip_macro_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$macro.lib \
+	    $(MACRO_LIBS)/$$macro.lib || exit 1; \
+	done
+
+# Full sign-off of the routed partition, in a folder of its own, which the
+# run empties first.
+PLANE_SIGNOFF := $(MFP_ROOT)/build/pd/signoff/mfp_plane
+.PHONY: plane-signoff
+plane-signoff: macro-libs
+	mkdir -p $(PLANE_SIGNOFF)
+	cd $(MFP_ROOT) && taskset -c $(PLANE_CPUS) signoff run signoff/mfp_plane.toml --out $(PLANE_SIGNOFF)
 
 # continuous integration
 # The partition runs through placement with its checks after global
@@ -130,6 +224,6 @@ flow-ci:
 	$(MAKE) -f $(MFP_ROOT)/flow/flow.mk plane-place
 	$(MAKE) -f $(MFP_ROOT)/flow/flow.mk plane-check-floorplan check-floorplan-cases plane-early
 	$(MAKE) -f $(MFP_ROOT)/flow/flow.mk plane-cts
-	$(MAKE) -f $(MFP_ROOT)/flow/flow.mk plane-views
-	$(MAKE) -f $(MFP_ROOT)/flow/flow.mk top-synth
+	$(MAKE) -f $(MFP_ROOT)/flow/flow.mk plane-views PLANE_VIEW_STAGE=4_cts
+	$(MAKE) -f $(MFP_ROOT)/flow/flow.mk top-synth PLANE_VIEW_STAGE=4_cts
 	$(MAKE) -f $(MFP_ROOT)/flow/flow.mk top-early

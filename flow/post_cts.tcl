@@ -1,3 +1,125 @@
+# early macro clocks
+# Each pin that pre_cts.tcl took off goes onto the register tree's net
+# MFP_EARLY_CLOCK_LEVELS buffers above the leaves, at the buffer nearest the
+# pin. The register tree is the branch of the pin's old net with the most
+# register sinks.
+proc clock_children {net} {
+  set children {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] || [string match CLKBUF* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend children [$output getNet]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr sinks
+    }
+  }
+  return [list $children $sinks]
+}
+
+proc clock_tree {root} {
+  set levels [dict create]
+  set sinks 0
+  set frontier [list $root]
+  set depth 0
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      lassign [clock_children $net] children count
+      dict set levels [$net getName] [list $depth $count $net]
+      incr sinks $count
+      lappend next {*}$children
+    }
+    set frontier $next
+    incr depth
+  }
+  return [list $levels $sinks]
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return {}
+}
+
+proc register_tree {root} {
+  lassign [clock_children $root] branches
+  set best {}
+  set best_sinks -1
+  foreach branch $branches {
+    lassign [clock_tree $branch] levels sinks
+    if {$sinks > $best_sinks} {
+      set best $levels
+      set best_sinks $sinks
+    }
+  }
+  set by_depth [dict create]
+  dict for {name entry} $best {
+    lassign $entry depth count
+    dict incr by_depth $depth $count
+  }
+  set leaf_depth 0
+  set most 0
+  dict for {depth count} $by_depth {
+    if {$count > $most} {
+      set leaf_depth $depth
+      set most $count
+    }
+  }
+  return [list $best $leaf_depth]
+}
+
+proc hang {iterm tree leaf_depth levels} {
+  set target [expr {max(0, $leaf_depth - $levels)}]
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest NULL
+  set distance inf
+  dict for {name entry} $tree {
+    lassign $entry depth count net
+    if {$depth != $target} {
+      continue
+    }
+    lassign [driver_location $net] driver_x driver_y
+    set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $net
+    }
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $nearest
+  utl::info FLW 923 "post_cts: [[$iterm getInst] getName] clocked from [$nearest getName], depth $target of $leaf_depth"
+}
+
+set block [ord::get_db_block]
+set roots [dict create]
+foreach entry $::mfp_early_pins {
+  lassign $entry iterm net_name
+  dict lappend roots $net_name $iterm
+}
+dict for {net_name iterms} $roots {
+  lassign [register_tree [$block findNet $net_name]] tree leaf_depth
+  foreach iterm $iterms {
+    hang $iterm $tree $leaf_depth $::env(MFP_EARLY_CLOCK_LEVELS)
+  }
+}
+
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again once the tree exists, and only then is timing repaired.
 set ::clock_tree_built 1

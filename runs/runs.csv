@@ -8,3 +8,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 003,mfp_top,3_place,-19.8,-1075,,,,,,LVT and RVT only; 81 test-control endpoints
 003,mfp_top,3_place,-97.3,-362,,,,,,channels under 12 um; broadcast read mux
 003,mfp_top,3_place,5.1,0,-19.3,,,4593,,setup repair at placement; SLVT 0%
+006,mfp_plane,4_cts,,,,,,,57.7,chains by location; SRAMs 3 levels early; 4108 hold buffers
+006,mfp_plane,4_cts,,,,,,,,hold margin 5 ps; 4115 hold buffers
+006,mfp_plane,4_cts,,,,,,,,clock gates on the register tree; 5642 hold buffers
+006,mfp_plane,4_cts,,,,,,4380,55.2,chains by clock net; SRAMs 2 levels early; 1456 hold buffers (2.4%); SLVT 16.8%
+006,mfp_plane,5_1_grt,9.3,0,8.1,0,,,,190 more hold buffers after global route
+008,mfp_top,3_place,-38.9,-38.9,-19.5,,,,,six chains stitched; scan port budgets
+008,mfp_top,4_cts,-629.3,-6697.5,-45.7,,,5018,,trial on unstitched partition views; 6365 hold buffers (9.3%); stagger fails SS
+007,mfp_plane,5_2_route,,,,0,0,,,first RTL; detailed route 34 min at 6 threads; replaced after an RTL change
+007,mfp_plane,5_1_grt,1.1,0,8.0,0,,4401,,new RTL; 1633 + 97 hold buffers
+007,mfp_plane,6_final,14.8,0,2.3,0,0,4401,55.3,signoff slack; hold buffers 2.9%; SLVT 16.8%; 10 chains of 411-412; IR 0.79%

@@ -288,9 +288,28 @@ proc scan_loads {net} {
   return $loads
 }
 
+proc scan_ports {net} {
+  set ports {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [is_buffer $inst]} {
+      lappend ports {*}[scan_ports [[$inst findITerm Y] getNet]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend ports [$bterm getName]
+  }
+  return $ports
+}
+
 set stitched 0
 foreach flop $scan_flops {
-  set source [source_of [[$flop findITerm SI] getNet]]
+  set si_net [[$flop findITerm SI] getNet]
+  expect {$si_net ne "NULL"} "[$flop getName]/SI is not connected"
+  if {$si_net eq "NULL"} {
+    continue
+  }
+  set source [source_of $si_net]
   if {$source eq "NULL" || [$source getInst] ne $flop} {
     incr stitched
   }
@@ -300,11 +319,12 @@ if {$chains_expected == 0} {
 } else {
   set lengths {}
   foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
       continue
     }
     set net [$bterm getNet]
     set length 0
+    set last NULL
     set seen [dict create]
     while {$net ne "NULL"} {
       set next NULL
@@ -318,10 +338,16 @@ if {$chains_expected == 0} {
       }
       dict set seen [$next getName] 1
       incr length
+      set last $next
       set net [[$next findITerm QN] getNet]
     }
     if {$length > 0} {
       lappend lengths $length
+      set ports [scan_ports [[$last findITerm QN] getNet]]
+      expect {"scan_out\[$index\]" in $ports} "chain from scan_in\[$index\] ends on {$ports}, not scan_out\[$index\]"
+      foreach pattern $excluded {
+        expect {![string match $pattern [$last getName]]} "chain $index ends on [$last getName]"
+      }
     }
   }
   expect {[llength $lengths] == $chains_expected} "[llength $lengths] chains, not $chains_expected"

@@ -31,9 +31,20 @@ output_pct = [0.0, 55.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# The power runs add power.macro_mw to the macro's Liberty power, so the
+# Liberty read here is a build-time copy without internal and leakage power
+# (make -f flow/flow.mk macro-libs). Its timing is the kit's.
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
+lib = { slow = "build/pd/macro_libs/fakeram_256x64.lib", typical = "build/pd/macro_libs/fakeram_256x64.lib", fast = "build/pd/macro_libs/fakeram_256x64.lib" }
+
+# Power over the sustained stream only, which the workload run marks.
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+macro_mw.fakeram_256x64 = 1.8
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -56,8 +56,21 @@ export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(MFP_FLOW)/repair_place.tcl
 
+# scan chains, stitched after global placement
+export POST_GLOBAL_PLACE_TCL = $(MFP_FLOW)/scan_stitch.tcl
+export MFP_SCAN_CHAINS = 10
+export MFP_SCAN_BAND = 4.32
+
 # clock tree and repair
+# The SRAMs are clocked two buffers above the register leaves, about 130 ps
+# early at FF, which covers their 50 ps input hold without padding.
+export PRE_CTS_TCL = $(MFP_FLOW)/pre_cts.tcl
+export MFP_EARLY_CLOCK_PINS = fakeram_256x64/clk
+export MFP_EARLY_CLOCK_LEVELS = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MFP_FLOW)/post_cts.tcl
 export MFP_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
+
+# route and final
+export PRE_FINAL_REPORT_TCL = $(MFP_FLOW)/final_rc.tcl

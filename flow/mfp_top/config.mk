@@ -55,8 +55,23 @@ export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(MFP_FLOW)/repair_place.tcl
 
+# scan chains, stitched after global placement
+export POST_GLOBAL_PLACE_TCL = $(MFP_FLOW)/scan_stitch.tcl
+export MFP_SCAN_CHAINS = 6
+export MFP_SCAN_BAND = 4.32
+
 # clock tree and repair
+# The tree builder would put the register files on its macro tree with the
+# partitions. They hang one buffer above the register leaves instead, which
+# keeps their input hold small without taking much from the setup margin of
+# the sequencer's write paths.
+export PRE_CTS_TCL = $(MFP_FLOW)/pre_cts.tcl
+export MFP_EARLY_CLOCK_PINS = fakeregfile_64x64/wclk fakeregfile_64x64/rclk
+export MFP_EARLY_CLOCK_LEVELS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MFP_FLOW)/post_cts.tcl
 export MFP_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
+
+# route and final
+export PRE_FINAL_REPORT_TCL = $(MFP_FLOW)/final_rc.tcl
