@@ -26,6 +26,7 @@ step() {
 }
 
 step strip_rows scripts/check_strip_rows.sh
+step four_state make four-state
 
 taskset -c "$function_cpus" signoff run signoff/mfp_top.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff-runs/function > "$out/function.log" 2>&1 &
