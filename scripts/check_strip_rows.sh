@@ -6,7 +6,22 @@ cd "$(dirname "$0")/.."
 
 out=build/strip_rows
 mkdir -p "$out"
-files="rtl/common/*.sv rtl/plane/*.sv macros/fakeram_256x64.sv tb/cells/kit_cells.sv"
+files="rtl/common/*.sv rtl/plane/*.sv tb/cells/kit_cells.sv $out/macro_stub.sv"
+
+# the macro as a black box: its simulation model uses plusargs, which
+# elaboration for synthesis does not take
+cat > "$out/macro_stub.sv" <<'STUB'
+(* blackbox *)
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+endmodule
+STUB
 status=0
 
 elaborate() {
