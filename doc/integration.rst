@@ -8,12 +8,13 @@ floorplan, clocks and budgets in the design plan (:doc:`plan`).
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of each level under
-``build/views/LEVEL/``: GDS, LEF, Liberty for the slow and fast corners (each
-written in a session with one corner loaded), the final Verilog netlist, SPEF
-for each corner, and the SDC of each mode. ``mfp_top`` is delivered with its
-four partitions merged into its GDS and netlist; the partition's own views
-are delivered as well, for flat timing.
+The partition's views are written by ``make -f flow/flow.mk plane-views``
+under ``build/flow/views/``: LEF, Liberty for the slow, fast and typical
+corners (each written in a session with one corner loaded, from an SDC without
+a driving cell) and the SDC of each corner. Its GDS and netlist are in the
+partition's final results. The top's views (GDS with the four partitions
+merged, LEF, Liberty, netlist, SPEF and SDC by mode) are not built yet,
+because the top is not routed.
 
 Placement in the chip
 ---------------------
