@@ -103,7 +103,20 @@ proc hang {iterm tree leaf_depth levels} {
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
-  $iterm connect $nearest
+
+  # The tree net's driver may stand far off. A buffer beside the pin takes
+  # that long wire's slew off the macro's clock pin.
+  set block [ord::get_db_block]
+  set name "[string map {/ _ . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MFP_EARLY_CLOCK_BUFFER)] $name]
+  set pin_box [$iterm getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $nearest
+  set leaf [odb::dbNet_create $block "${name}_net"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
   utl::info FLW 923 "post_cts: [[$iterm getInst] getName] clocked from [$nearest getName], depth $target of $leaf_depth"
 }
 
@@ -119,6 +132,8 @@ dict for {net_name iterms} $roots {
     hang $iterm $tree $leaf_depth $::env(MFP_EARLY_CLOCK_LEVELS)
   }
 }
+
+global_connect
 
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again once the tree exists, and only then is timing repaired.

@@ -64,6 +64,8 @@ proc drop_tie {net} {
   }
 }
 
+set db [ord::get_db]
+set port_buffer BUFx4_ASAP7_75t_R
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
@@ -93,7 +95,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $old
     }
   }
-  $scan_out connect $previous
+  # A buffer beside the last flop drives the port, so that the port has a
+  # net of its own and the functional fanout of QN sees no port load.
+  set last [lindex $members end 3]
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "scan_out_buffer_$chain"]
+  set box [$last getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
   utl::info FLW 913 "scan_stitch: chain $chain, $length flops"
 }
 utl::info FLW 914 "scan_stitch: $total flops in $chain_count chains"
+global_connect

@@ -36,8 +36,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # floorplan
-export DIE_AREA = 0 0 148.068 131.76
-export CORE_AREA = 2.16 2.16 145.908 129.6
+export DIE_AREA = 0 0 150.984 133.92
+export CORE_AREA = 2.16 2.16 148.824 131.76
 export FOOTPRINT_TCL = $(MFP_FLOW)/mfp_plane/pins.tcl
 export MACRO_PLACEMENT_TCL = $(MFP_FLOW)/mfp_plane/macros.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -67,10 +67,15 @@ export MFP_SCAN_BAND = 4.32
 export PRE_CTS_TCL = $(MFP_FLOW)/pre_cts.tcl
 export MFP_EARLY_CLOCK_PINS = fakeram_256x64/clk
 export MFP_EARLY_CLOCK_LEVELS = 2
+export MFP_EARLY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# Leaf clusters of 30 um keep the routed leaf wires of the sparse gated
+# branches short enough for the 60 ps clock slew limit at TT.
+export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MFP_FLOW)/post_cts.tcl
 export MFP_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 8
+# Hold inside the partition reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 12
 
 # route and final
 export PRE_FINAL_REPORT_TCL = $(MFP_FLOW)/final_rc.tcl
