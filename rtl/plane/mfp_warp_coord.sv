@@ -52,7 +52,7 @@ module mfp_warp_coord #(
   logic [31:0] pending_c_band;
   logic [11:0] pending_height_m1;
   logic [7:0]  pending_bands_m1;
-  logic [14:0] pending_width_m1;
+  logic [9:0]  pending_width_m1_high;
   logic [31:0] config_a_wide;
   logic [31:0] config_c_wide;
   logic        pending_clk;
@@ -80,7 +80,7 @@ module mfp_warp_coord #(
     pending_c_band <= (config_c_wide << 6) + (config_c_wide << 5);
     pending_height_m1 <= config_height - 12'd1;
     pending_bands_m1 <= config_bands - 8'd1;
-    pending_width_m1 <= {1'b0, config_bands, 6'b0} + {2'b0, config_bands, 5'b0} - 15'd1;
+    pending_width_m1_high <= {1'b0, config_bands, 1'b0} + {2'b0, config_bands} - 10'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -104,7 +104,7 @@ module mfp_warp_coord #(
   logic [31:0] active_c_band;
   logic [11:0] active_height_m1;
   logic [7:0]  active_bands_m1;
-  logic [14:0] active_width_m1;
+  logic [9:0]  active_width_m1_high;
   logic        active_clk;
 
   mfp_clock_gate u_active_gate (
@@ -125,7 +125,7 @@ module mfp_warp_coord #(
     active_c_band <= pending_c_band;
     active_height_m1 <= pending_height_m1;
     active_bands_m1 <= pending_bands_m1;
-    active_width_m1 <= pending_width_m1;
+    active_width_m1_high <= pending_width_m1_high;
   end
 
   // issue control
@@ -142,6 +142,7 @@ module mfp_warp_coord #(
   logic [11:0]        rows_left;
   logic [7:0]         bands_left;
   logic [4:0]         row_capped;
+  logic signed [12:0] band_origin_high;
   logic signed [16:0] band_origin;
   logic               first_band;
   logic [4:0]         issue_slot;
@@ -184,7 +185,7 @@ module mfp_warp_coord #(
       rows_left <= 12'd0;
       bands_left <= 8'd0;
       row_capped <= 5'd0;
-      band_origin <= 17'sd0;
+      band_origin_high <= 13'sd0;
       first_band <= 1'b0;
       issue_slot <= 5'(STRIP_ROWS - 1);
       issue_row_count <= 8'hff;
@@ -220,15 +221,20 @@ module mfp_warp_coord #(
 
       if (issue_frame) begin
         bands_left <= active_bands_m1;
-        band_origin <= -17'sd16;
+        band_origin_high <= -13'sd1;
         first_band <= 1'b1;
       end else if (issue_band) begin
         bands_left <= bands_left - 8'd1;
-        band_origin <= band_origin + 17'sd96;
+        band_origin_high <= band_origin_high + 13'sd6;
         first_band <= 1'b0;
       end
     end
   end
+
+  // Band origins are multiples of 16 columns, so their low bits are not
+  // stored. Synthesis would drop such constant flops, and the layout would
+  // then no longer match the RTL register by register.
+  assign band_origin = {band_origin_high, 4'b0000};
 
   // credits
   assign credits_returned = credits + {6'b0, credit_return, 2'b0};
@@ -390,11 +396,14 @@ module mfp_warp_coord #(
   logic signed [16:0] row_upper;
   logic               top_in_window;
   logic               bottom_in_window;
+  logic signed [12:0] column_lower_high;
+  logic signed [12:0] column_upper_high;
   logic signed [16:0] column_lower;
   logic signed [16:0] column_upper;
   logic [6:0]         column_offset;
   logic               first_band_window;
   logic               last_band_window;
+  logic [9:0]         width_m1_high;
   logic [14:0]        width_m1;
   logic [11:0]        height_m1;
   logic [4:0]         slot;
@@ -415,12 +424,12 @@ module mfp_warp_coord #(
     row_upper <= $signed({5'b0, row}) + $signed(17'(HALF_WINDOW));
     top_in_window <= row < 12'(HALF_WINDOW);
     bottom_in_window <= rows_left <= 12'(HALF_WINDOW);
-    column_lower <= band_origin - 17'sd1;
-    column_upper <= band_origin + 17'sd127;
+    column_lower_high <= band_origin_high - 13'sd1;
+    column_upper_high <= band_origin_high + 13'sd7;
     column_offset <= 7'(-band_origin);
     first_band_window <= first_band;
     last_band_window <= last_band;
-    width_m1 <= active_width_m1;
+    width_m1_high <= active_width_m1_high;
     height_m1 <= active_height_m1;
     slot <= issue_slot;
     row_count <= issue_row_count;
@@ -442,6 +451,11 @@ module mfp_warp_coord #(
   logic               row_step;
   logic [1:0]         row_parity;
   logic [7:0]         read_banks;
+
+  // frame widths are multiples of 32 columns
+  assign width_m1 = {width_m1_high, 5'b11111};
+  assign column_lower = {column_lower_high, 4'b1111};
+  assign column_upper = {column_upper_high, 4'b1111};
 
   assign x_integer = {resolved_x[31], resolved_x[31:16]};
   assign y_integer = {resolved_y[31], resolved_y[31:16]};
