@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_OUT := build/signoff-runs
 RTL_FILES := rtl/common/*.sv rtl/plane/*.sv rtl/top/*.sv macros/*.sv tb/cells/kit_cells.sv
 
-.PHONY: lint bench strip-rows-check four-state function early ci
+.PHONY: lint bench strip-rows-check four-state function early ci scan-flush signoff
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module mfp_top $(RTL_FILES)
@@ -29,3 +29,15 @@ early: plane-early top-early
 
 ci:
 	scripts/ci.sh
+
+# staggered-clock scan flush through every chain of the final netlists, and
+# its failing cases
+scan-flush:
+	scripts/scan_flush.sh mfp_plane
+	scripts/scan_flush.sh mfp_top
+	scripts/scan_flush.sh cases
+	scripts/scan_flush.sh cases mfp_top
+
+# both levels to GDS, the sign-off command on each, and the own checks
+signoff:
+	scripts/signoff.sh

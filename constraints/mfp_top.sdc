@@ -57,6 +57,13 @@ if {$scan_mode} {
   set ring_clock shift_clk0
 }
 
+# In the flow, which holds the functional and test clocks together,
+# test_clk runs only in the test modes, where the muxes deselect clk and
+# ring_clk. The counter's only other input, test_mode, is static.
+if {$mode eq "flow"} {
+  set_clock_groups -physically_exclusive -group {clk ring_clk} -group test_clk
+}
+
 # test controls
 set static_inputs [get_ports {scan_en test_mode bist_mode}]
 set held [dict create func {0 0 0} shift {1 1 0} capture {1 0 0} bist {0 0 1}]
@@ -134,10 +141,13 @@ if {$scan_mode} {
 set_input_delay {*}$core_outside -min 0 $video_inputs
 set_output_delay {*}$core_outside -min 0 [concat $video_outputs $status_outputs]
 # In the flow the test controls are free, but static. They start at the
-# clock edge, which leaves their fanout trees the whole period.
+# clock edge, and their fanout trees, which span the die, get two periods.
 if {$mode eq "flow"} {
   set_input_delay {*}$core_outside -max 0 $static_inputs
   set_input_delay {*}$core_outside -min 0 $static_inputs
+  # static: scan_en and test_mode change only while test_clk is stopped, bist_mode only in reset
+  set_multicycle_path -setup 2 -from $static_inputs
+  set_multicycle_path -hold -end 1 -from $static_inputs
 }
 
 # scan ports
@@ -147,11 +157,19 @@ set scan_outside [dict create]
 foreach phase {0 1 2 3} {
   dict set scan_outside $phase [expr {$scan_mode ? [at_mean_arrival shift_clk$phase] : $core_outside}]
 }
-set scan_budget [expr {$scan_mode ? 2000 : 500}]
+# The flow times them at the clock edge, like the static test controls,
+# because it shifts at 1 GHz in place of 200 MHz.
+set scan_budget [expr {$scan_mode ? 2000 : 0}]
 for {set chain 0} {$chain < 46} {incr chain} {
   set outside [dict get $scan_outside [expr {$chain < 6 ? 0 : ($chain - 6) / 10}]]
   set_input_delay {*}$outside -max $scan_budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
+if {$mode in {func bist}} {
+  # scan_en is held low, so no scan flop takes scan_in
+  set_false_path -from [get_ports scan_in*]
+  # the tester reads scan_out only in the scan modes, and nothing else samples it
+  set_false_path -to [get_ports scan_out*]
 }

@@ -151,6 +151,17 @@ one ``mfp_clock_mux`` each. The top's own flip-flops and the ring node's have a
 clock mux each as well, both on shift_clk0, because one mux cannot serve two
 source clocks.
 
+The Johnson counter and the four partition clock muxes are placed together
+in the centre channel, at the point that lies the same Manhattan distance from
+all four partition clock pins, so that the four shift clocks travel equal
+wires. Each partition clock pin hangs alone on its mux, apart from the tree of
+the top's registers. After the tree is built, buffers beside each mux delay
+the pin until the clock reaches the partition's registers (pin arrival plus
+the partition's own insertion delay, read from its slow view) at the mean
+arrival of the top's registers. This one step balances the boundary paths in
+func and bist, and keeps the four shift clocks 1.25 ns apart at both corners,
+since the same buffers and wires carry clk and the shift clocks.
+
 scan_en and test_mode feed flip-flops on four clocks 1.25 ns apart, so no
 single port delay can serve them. They change only while test_clk is stopped,
 and timing holds them by case analysis in every mode.
@@ -210,16 +221,21 @@ files, all at 1 GHz and in parallel.
 Floorplan
 ---------
 
-The top is about 408 x 272 um, a 1.5:1 rectangle with its long side east-west.
-The four partitions, about 140 x 124 um each, stand in a 2 x 2 grid, all in
+The top is 445.5 x 297 um, a 1.5:1 rectangle with its long side east-west.
+The four partitions, 150.984 x 133.92 um each, stand in a 2 x 2 grid, all in
 orientation R0, with 12 um channels between the columns and between the rows.
 A west column of about 25 um holds ingress, depth-to-weight and broadcast, with
 the ring node at its south end. An east column of about 90 um holds the
 sequencer and its eight register files below a 70 x 70 um keep-out at the
 north-east corner, which belongs to the display PHY's PLL and takes no cells,
-routing, straps or bumps. Test control sits at the south centre. The width
-adds up as 25 + 140 + 12 + 140 + 90 = 407 um, and the height as
-124 + 12 + 124 = 260 um plus the margins of the core.
+routing, straps or bumps. Test control sits in the centre channel. The width
+adds up as 25 + 151 + 12 + 151 + 102 = 441 um, and the height as
+10.8 + 134 + 12 + 134 = 291 um, plus the margins of the core. The 10.8 um
+channel along the south edge serves the south-edge pins (clock, reset, scan,
+test and BIST) of partitions 0 and 2; with the partitions centred in height,
+global routing found no track to them. The partition was sized
+from the first layout: with the clock tree and hold repair it came to 55.3%
+of a 143.7 x 127.4 um core, so the core grew by 3% to 146.7 x 129.6 um.
 
 RGB-D input is on the west edge and the output stream on the east edge. Ring,
 scan, test and BIST ports and the clocks and resets are on the south edge.

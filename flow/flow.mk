@@ -27,13 +27,16 @@ openroad = taskset -c $(1) openroad -threads $(NUM_CORES) -no_init -no_splash -e
 comma := ,
 stamp = sh $(MFP_ROOT)/flow/stamp.sh $(1) $(call results,$(2)) $(call logs,$(2)) \
   synth "$($(3)_SYNTH_INPUTS) DONT_USE=$(subst *,%,$(subst $(space),$(comma),$(DONT_USE)))" \
-  floorplan "$($(3)_FLOORPLAN_INPUTS)" place "$(PLACE_INPUTS)" cts "$(CTS_INPUTS)" \
+  floorplan "$($(3)_FLOORPLAN_INPUTS)" place "$($(3)_PLACE_INPUTS)" cts "$($(3)_CTS_INPUTS)" \
   route "$(ROUTE_INPUTS)" final "$(FINAL_INPUTS)"
 empty :=
 space := $(empty) $(empty)
 
 PLANE_RESULTS := $(call results,mfp_plane)
 TOP_RESULTS := $(call results,mfp_top)
+# the routed databases after the timing ECO (plane-eco, top-eco)
+PLANE_FINAL := $(FLOW_BUILD)/results/asap7/mfp_plane/eco
+TOP_FINAL := $(FLOW_BUILD)/results/asap7/mfp_top/eco
 PLANE_SYNTH_INPUTS := $(MFP_ROOT)/flow/mfp_plane/config.mk $(MFP_ROOT)/constraints/mfp_plane.sdc \
   $(addprefix $(MFP_ROOT)/rtl/common/,mfp_clock_gate.sv mfp_sram_256x64.sv mfp_sync.sv) \
   $(sort $(wildcard $(MFP_ROOT)/rtl/plane/*.sv))
@@ -44,8 +47,11 @@ PLANE_FLOORPLAN_INPUTS := $(addprefix $(MFP_ROOT)/flow/,mfp_plane/pins.tcl mfp_p
   mfp_plane/pdn.tcl scan_replace.tcl)
 TOP_FLOORPLAN_INPUTS := $(addprefix $(MFP_ROOT)/flow/,mfp_top/pins.tcl mfp_top/macros.tcl \
   mfp_top/pdn.tcl scan_replace.tcl)
-PLACE_INPUTS := $(addprefix $(MFP_ROOT)/flow/,scan_stitch.tcl repair_place.tcl)
-CTS_INPUTS := $(addprefix $(MFP_ROOT)/flow/,pre_cts.tcl post_cts.tcl)
+PLANE_PLACE_INPUTS := $(addprefix $(MFP_ROOT)/flow/,scan_stitch.tcl repair_place.tcl)
+TOP_PLACE_INPUTS := $(addprefix $(MFP_ROOT)/flow/,scan_stitch.tcl repair_place.tcl mfp_top/global_place.tcl)
+PLANE_CTS_INPUTS := $(addprefix $(MFP_ROOT)/flow/,pre_cts.tcl post_cts.tcl)
+TOP_CTS_INPUTS := $(addprefix $(MFP_ROOT)/flow/,pre_cts.tcl post_cts.tcl mfp_top/pre_cts.tcl mfp_top/post_cts.tcl) \
+  $(VIEWS)/mfp_plane_slow.insertion
 ROUTE_INPUTS :=
 FINAL_INPUTS := $(addprefix $(MFP_ROOT)/flow/,final_rc.tcl)
 
@@ -85,28 +91,29 @@ plane-final: plane-route
 	$(call stamp,write,mfp_plane,PLANE)
 
 # The chain definition is generated from the final database and committed.
-plane-chains: plane-final
-	MFP_LEVEL=mfp_plane MFP_ODB=$(PLANE_RESULTS)/6_final.odb MFP_CHAINS_FILE=$(MFP_ROOT)/flow/mfp_plane/scan_chains.txt \
+plane-chains: plane-eco
+	MFP_LEVEL=mfp_plane MFP_ODB=$(PLANE_FINAL)/6_final.odb MFP_CHAINS_FILE=$(MFP_ROOT)/flow/mfp_plane/scan_chains.txt \
 	  $(call openroad,$(PLANE_CPUS)) $(MFP_ROOT)/scripts/write_chains.tcl
 
 # hold-buffer and SLVT shares of the final layout
 plane-shares:
-	MFP_ODB=$(PLANE_RESULTS)/6_final.odb $(call openroad,$(PLANE_CPUS)) $(MFP_ROOT)/scripts/check_cell_shares.tcl
+	MFP_ODB=$(PLANE_FINAL)/6_final.odb $(call openroad,$(PLANE_CPUS)) $(MFP_ROOT)/scripts/check_cell_shares.tcl
 
 plane-picture:
 	taskset -c $(PLANE_CPUS) klayout -zz -r $(MFP_ROOT)/scripts/layout_picture.py \
-	  -rd def=$(PLANE_RESULTS)/6_final.def -rd png=$(MFP_ROOT)/runs/plane-6_final.png -rd width=700
+	  -rd def=$(PLANE_FINAL)/6_final.def -rd png=$(MFP_ROOT)/runs/plane-6_final.png -rd width=700
 
 # Views of the partition for the top, one corner a session, from the routed
-# database. CI writes them from the clock tree database instead
+# database after its ECO. CI writes them from the clock tree database instead
 # (PLANE_VIEW_STAGE=4_cts): before the tree the clock port drives every flop
 # directly, and the model would take that net's delay as insertion delay.
 PLANE_VIEW_STAGE ?= 6_final
-plane-views: $(if $(filter 4_cts,$(PLANE_VIEW_STAGE)),plane-cts,plane-final)
+plane-views: $(if $(filter 4_cts,$(PLANE_VIEW_STAGE)),plane-cts,plane-eco)
 	mkdir -p $(VIEWS)
 	for corner in slow fast typical; do \
 	  MFP_STAGE=$(PLANE_VIEW_STAGE) MFP_VIEWS=$(VIEWS) \
-	  $(call run,mfp_plane,$(PLANE_CPUS),views.tcl,views_$$corner) CORNERS=$$corner || exit 1; \
+	  $(call run,mfp_plane,$(PLANE_CPUS),views.tcl,views_$$corner) CORNERS=$$corner \
+	    $(if $(filter 4_cts,$(PLANE_VIEW_STAGE)),,FLOW_VARIANT=eco) || exit 1; \
 	done
 
 plane-report:
@@ -115,9 +122,9 @@ plane-report:
 plane-checks: plane-gp
 	MFP_STAGE=3_3_place_gp $(call run,mfp_plane,$(PLANE_CPUS),checks.tcl,3_3_checks)
 
-PLANE_CHECK_STAGE ?= 3_place
+PLANE_CHECK_ODB ?= $(PLANE_RESULTS)/3_place.odb
 plane-check-floorplan:
-	MFP_LEVEL=mfp_plane MFP_ODB=$(PLANE_RESULTS)/$(PLANE_CHECK_STAGE).odb MFP_CHAINS=10 \
+	MFP_LEVEL=mfp_plane MFP_ODB=$(PLANE_CHECK_ODB) MFP_CHAINS=10 \
 	  $(call openroad,$(PLANE_CPUS)) $(MFP_ROOT)/scripts/check_floorplan.tcl
 
 # The check must fail on a partition with one SRAM turned away from its pin
@@ -170,8 +177,8 @@ top-final: top-route
 	$(call orfs,mfp_top,$(TOP_CPUS)) finish
 	$(call stamp,write,mfp_top,TOP)
 
-top-chains: top-final
-	MFP_LEVEL=mfp_top MFP_ODB=$(TOP_RESULTS)/6_final.odb MFP_CHAINS_FILE=$(MFP_ROOT)/flow/mfp_top/scan_chains.txt \
+top-chains: top-eco
+	MFP_LEVEL=mfp_top MFP_ODB=$(TOP_FINAL)/6_final.odb MFP_CHAINS_FILE=$(MFP_ROOT)/flow/mfp_top/scan_chains.txt \
 	  $(call openroad,$(TOP_CPUS)) $(MFP_ROOT)/scripts/write_chains.tcl
 
 # Shift stagger between successive partitions, one corner a session.
@@ -179,18 +186,19 @@ TOP_STAGGER_STAGE ?= 6_final
 top-stagger:
 	status=0; for corner in slow fast; do \
 	  MFP_STAGE=$(TOP_STAGGER_STAGE) \
-	  $(call run,mfp_top,$(TOP_CPUS),../scripts/check_stagger.tcl,stagger_$$corner) CORNERS=$$corner || status=1; \
+	  $(call run,mfp_top,$(TOP_CPUS),../scripts/check_stagger.tcl,stagger_$$corner) CORNERS=$$corner \
+	    $(if $(filter 6_final,$(TOP_STAGGER_STAGE)),FLOW_VARIANT=eco) || status=1; \
 	done; exit $$status
 
 top-shares:
-	MFP_ODB=$(TOP_RESULTS)/6_final.odb $(call openroad,$(TOP_CPUS)) $(MFP_ROOT)/scripts/check_cell_shares.tcl
+	MFP_ODB=$(TOP_FINAL)/6_final.odb $(call openroad,$(TOP_CPUS)) $(MFP_ROOT)/scripts/check_cell_shares.tcl
 
 top-report:
 	MFP_STAGE=3_place $(call run,mfp_top,$(TOP_CPUS),report_paths.tcl,3_place_paths)
 
-TOP_CHECK_STAGE ?= 3_place
+TOP_CHECK_ODB ?= $(TOP_RESULTS)/3_place.odb
 top-check-floorplan:
-	MFP_LEVEL=mfp_top MFP_ODB=$(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb MFP_CHAINS=6 \
+	MFP_LEVEL=mfp_top MFP_ODB=$(TOP_CHECK_ODB) MFP_CHAINS=6 \
 	  $(call openroad,$(TOP_CPUS)) $(MFP_ROOT)/scripts/check_floorplan.tcl
 
 top-early:
@@ -209,11 +217,23 @@ macro-libs:
 
 # Full sign-off of the routed partition, in a folder of its own, which the
 # run empties first.
-PLANE_SIGNOFF := $(MFP_ROOT)/build/pd/signoff/mfp_plane
-.PHONY: plane-signoff
-plane-signoff: macro-libs
-	mkdir -p $(PLANE_SIGNOFF)
-	cd $(MFP_ROOT) && taskset -c $(PLANE_CPUS) signoff run signoff/mfp_plane.toml --out $(PLANE_SIGNOFF)
+# The shift variants (-D variant=-shift) differ only in the power run. The
+# top reads the partition's run of the same variant.
+SIGNOFF_RUNS := $(MFP_ROOT)/build/pd/signoff
+.PHONY: plane-signoff plane-signoff-shift top-signoff top-signoff-shift
+plane-signoff: macro-libs plane-eco
+	cd $(MFP_ROOT) && taskset -c $(PLANE_CPUS) signoff run signoff/mfp_plane.toml --out $(SIGNOFF_RUNS)/mfp_plane
+
+plane-signoff-shift: macro-libs plane-eco
+	cd $(MFP_ROOT) && taskset -c $(PLANE_CPUS) signoff run signoff/mfp_plane.toml -D variant=-shift \
+	  --out $(SIGNOFF_RUNS)/mfp_plane-shift
+
+top-signoff: macro-libs top-eco
+	cd $(MFP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/mfp_top.toml --out $(SIGNOFF_RUNS)/mfp_top
+
+top-signoff-shift: macro-libs top-eco
+	cd $(MFP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/mfp_top.toml -D variant=-shift \
+	  --out $(SIGNOFF_RUNS)/mfp_top-shift
 
 # continuous integration
 # The partition runs through placement with its checks after global
@@ -227,3 +247,37 @@ flow-ci:
 	$(MAKE) -f $(MFP_ROOT)/flow/flow.mk plane-views PLANE_VIEW_STAGE=4_cts
 	$(MAKE) -f $(MFP_ROOT)/flow/flow.mk top-synth PLANE_VIEW_STAGE=4_cts
 	$(MAKE) -f $(MFP_ROOT)/flow/flow.mk top-early
+
+# Threshold-voltage ECO on the routed database, written as its own variant
+# (results/asap7/LEVEL/eco), whose final report and GDS the stock steps
+# make. It runs again when the routed database or the script changes.
+ECO_MARGIN_PS ?= 15
+ECO_HOLD_PS ?= 5
+eco_results = $(FLOW_BUILD)/results/asap7/$(1)/eco
+define eco_stage
+	mkdir -p $(call eco_results,$(1))
+	digest=$$(cat $(call results,$(1))/stamp.final $(MFP_ROOT)/flow/eco.tcl | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(call eco_results,$(1))/stamp.eco 2>/dev/null)" != "$$digest" ] || \
+	   [ ! -f $(call eco_results,$(1))/6_final.gds ]; then \
+	  rm -f $(call eco_results,$(1))/* && \
+	  MFP_ECO_RESULTS=$(call eco_results,$(1)) MFP_ECO_MARGIN_PS=$(ECO_MARGIN_PS) MFP_ECO_HOLD_PS=$(ECO_HOLD_PS) \
+	    $(call run,$(1),$(2),eco.tcl,eco) && \
+	  $(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report && \
+	  $(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-gds && \
+	  echo "$$digest" > $(call eco_results,$(1))/stamp.eco; \
+	fi
+endef
+
+.PHONY: plane-eco top-eco
+plane-eco: plane-final
+	$(call eco_stage,mfp_plane,$(PLANE_CPUS))
+
+top-eco: top-final
+	$(call eco_stage,mfp_top,$(TOP_CPUS))
+
+# Feed points of the top's drop analysis, under each bump of the 50 um
+# checkerboard, generated from the layout and committed.
+.PHONY: top-bumps
+top-bumps:
+	MFP_ODB=$(TOP_FINAL)/6_final.odb MFP_SOURCES_FILE=$(MFP_ROOT)/signoff/mfp_top.bumps.toml \
+	  $(call openroad,$(TOP_CPUS)) $(MFP_ROOT)/scripts/bump_sources.tcl

@@ -1,8 +1,8 @@
 # early macro clocks
 # Each pin that pre_cts.tcl took off goes onto the register tree's net
-# MFP_EARLY_CLOCK_LEVELS buffers above the leaves, at the buffer nearest the
-# pin. The register tree is the branch of the pin's old net with the most
-# register sinks.
+# MFP_EARLY_CLOCK_LEVELS buffers above the leaves, on the net of that depth
+# that passes nearest the pin. The register tree is the branch of the pin's
+# old net with the most register sinks.
 proc clock_children {net} {
   set children {}
   set sinks 0
@@ -44,14 +44,15 @@ proc clock_tree {root} {
   return [list $levels $sinks]
 }
 
-proc driver_location {net} {
+# distance from a point to the nearest cell on a net, driver or load
+proc net_distance {net x y} {
+  set distance inf
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
+    set box [[$iterm getInst] getBBox]
+    set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set distance [expr {min($distance, $d)}]
   }
-  return {}
+  return $distance
 }
 
 proc register_tree {root} {
@@ -83,9 +84,9 @@ proc register_tree {root} {
 
 proc hang {iterm tree leaf_depth levels} {
   set target [expr {max(0, $leaf_depth - $levels)}]
-  set box [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set nearest NULL
   set distance inf
   dict for {name entry} $tree {
@@ -93,8 +94,7 @@ proc hang {iterm tree leaf_depth levels} {
     if {$depth != $target} {
       continue
     }
-    lassign [driver_location $net] driver_x driver_y
-    set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set d [net_distance $net $x $y]
     if {$d < $distance} {
       set distance $d
       set nearest $net
@@ -109,7 +109,6 @@ proc hang {iterm tree leaf_depth levels} {
   set block [ord::get_db_block]
   set name "[string map {/ _ . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]_buffer"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MFP_EARLY_CLOCK_BUFFER)] $name]
-  set pin_box [$iterm getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $nearest

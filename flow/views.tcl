@@ -32,6 +32,15 @@ if {[string index $stage 0] >= 4} {
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
+
+# mean insertion delay of the partition's registers, which the top's clock
+# balancing adds to the arrival at each partition's clock pin
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set insertion [open $views/$::env(DESIGN_NAME)_$corner.insertion w]
+puts $insertion [format %.1f [mean_clock_arrival clk]]
+close $insertion
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef

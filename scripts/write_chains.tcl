@@ -40,13 +40,18 @@ proc clock_root {inst} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [string match DFF* [[$driver getMaster] getName]]} {
       return [$net getName]
+    }
+    # In the scan modes a clock mux passes its B1 input, the shift clock.
+    set through {A CLK}
+    if {[string match AO22* [[$driver getMaster] getName]]} {
+      set through B1
     }
     set input NULL
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
-          && [[$iterm getMTerm] getName] in {A CLK}} {
+          && [[$iterm getMTerm] getName] in $through} {
         set input [$iterm getNet]
       }
     }

@@ -34,8 +34,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # floorplan
-export DIE_AREA = 0 0 422.82 281.88
-export CORE_AREA = 2.16 2.16 420.66 279.72
+export DIE_AREA = 0 0 445.5 297
+export CORE_AREA = 2.16 2.16 443.34 294.84
 export FOOTPRINT_TCL = $(MFP_FLOW)/mfp_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(MFP_FLOW)/mfp_top/macros.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -56,7 +56,7 @@ export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(MFP_FLOW)/repair_place.tcl
 
 # scan chains, stitched after global placement
-export POST_GLOBAL_PLACE_TCL = $(MFP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MFP_FLOW)/mfp_top/global_place.tcl
 export MFP_SCAN_CHAINS = 6
 export MFP_SCAN_BAND = 4.32
 
@@ -65,11 +65,16 @@ export MFP_SCAN_BAND = 4.32
 # partitions. They hang one buffer above the register leaves instead, which
 # keeps their input hold small without taking much from the setup margin of
 # the sequencer's write paths.
-export PRE_CTS_TCL = $(MFP_FLOW)/pre_cts.tcl
+export PRE_CTS_TCL = $(MFP_FLOW)/mfp_top/pre_cts.tcl
 export MFP_EARLY_CLOCK_PINS = fakeregfile_64x64/wclk fakeregfile_64x64/rclk
 export MFP_EARLY_CLOCK_LEVELS = 1
+export MFP_EARLY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(MFP_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(MFP_FLOW)/mfp_top/post_cts.tcl
+export MFP_VIEWS
+export MFP_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+# one BUFx4 driving another beside the mux, at the slow corner (run 009)
+export MFP_BALANCE_STEP_PS = 12.5
 export MFP_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 8
 

@@ -54,8 +54,9 @@ foreach row [$block getRows] {
 
 # partitions
 # A 2 x 2 grid in R0 with 12 um channels, east of the 25 um west column and
-# centred in height. Plane 0 is south-west, 1 north-west, 2 south-east and
-# 3 north-east.
+# 10.8 um above the core's south edge, where the south row's clock, reset,
+# scan, test and BIST pins are reached. Plane 0 is south-west, 1 north-west,
+# 2 south-east and 3 north-east.
 set planes [instances_of mfp_plane]
 if {[llength $planes] != 4} {
   error "macros.tcl: expected 4 mfp_plane, found [llength $planes]"
@@ -68,7 +69,8 @@ set plane_height [ord::dbu_to_microns [$master getHeight]]
 set channel 11.9
 set west_column 25.0
 set left [snap [expr {$core_left + $west_column}] 0.054]
-set bottom [snap [expr {$core_bottom + ($core_top - $core_bottom - 2 * $plane_height - $channel) / 2}] 0.27]
+set south_channel 10.8
+set bottom [snap [expr {$core_bottom + $south_channel}] 0.27]
 set columns [list $left [snap [expr {$left + $plane_width + $channel}] 0.054]]
 set rows [list $bottom [snap [expr {$bottom + $plane_height + $channel}] 0.27]]
 foreach plane $planes position {{0 0} {0 1} {1 0} {1 1}} {

@@ -22,7 +22,9 @@ set_io_pin_constraint -pin_names $video_out -region right:0-[expr {$die_height -
 # controls at the south end of the centre channel, scan ports in the east
 # column.
 set west_column 27.0
-set centre [expr {$die_width / 2}]
+set south_west [[$block findInst u_plane0] getBBox]
+set south_east [[$block findInst u_plane2] getBBox]
+set centre [ord::dbu_to_microns [expr {([$south_west xMax] + [$south_east xMin]) / 2}]]
 set_io_pin_constraint -pin_names [port_names {ring_* rst_n}] -region bottom:2-$west_column
 set_io_pin_constraint -pin_names [port_names {clk test_* scan_en bist_*}] \
   -region bottom:[expr {$centre - 5}]-[expr {$centre + 5}]
