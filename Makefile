@@ -5,13 +5,17 @@ include flow/flow.mk
 SIGNOFF_OUT := build/signoff-runs
 RTL_FILES := rtl/common/*.sv rtl/plane/*.sv rtl/top/*.sv macros/*.sv tb/cells/kit_cells.sv
 
-.PHONY: lint bench strip-rows-check four-state function early ci scan-flush signoff
+.PHONY: lint bench bench-cases strip-rows-check four-state function early ci scan-flush signoff
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module mfp_top $(RTL_FILES)
 
 bench:
 	tb/run.sh
+
+# the bench's bad inputs, each of which it must report
+bench-cases:
+	tb/run.sh --cases
 
 strip-rows-check:
 	scripts/check_strip_rows.sh

@@ -65,7 +65,7 @@
       "+test=ring_reset +seed=8",
       "+test=resets +seed=9",
       "+test=bist +sram_fault_ns=11000 +sram_fault_end_ns=14500 +regfile_fault_ns=14500 +regfile_fault_end_ns=18000",
-      "+test=shift +seed=11",
+      "+test=shift_workload +seed=11",
       "+test=random +seed=12"
     ],
     "timescale": "1ns/1ps"

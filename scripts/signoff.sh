@@ -49,6 +49,7 @@ grep -h "^SIGNOFF" "$out"/*signoff*.log
 
 # own checks
 step four_state make four-state
+step bench_cases tb/run.sh --cases
 step plane_scan_flush scripts/scan_flush.sh mfp_plane
 step scan_flush_cases scripts/scan_flush.sh cases
 step top_scan_flush scripts/scan_flush.sh mfp_top

@@ -1,10 +1,16 @@
-include = "signoff/mfp_plane.limits.toml"
+include = ["signoff/mfp_plane.limits.toml", "signoff/mfp_plane$variant.power.toml"]
+name = "mfp_plane$variant"
 design = "designs/mfp_plane.json"
+
+# The functional power run is the default. With -D variant=-shift the power
+# and IR runs take the shift workload, and only [power] differs.
+[vars]
+variant = ""
 
 [files]
 synth = "build/flow/results/asap7/mfp_plane/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mfp_plane/base/6_final.odb"
-gds = "build/flow/results/asap7/mfp_plane/base/6_final.gds"
+odb = "build/flow/results/asap7/mfp_plane/eco/6_final.odb"
+gds = "build/flow/results/asap7/mfp_plane/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -38,13 +44,6 @@ load_ff = 5.0
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 lib = { slow = "build/pd/macro_libs/fakeram_256x64.lib", typical = "build/pd/macro_libs/fakeram_256x64.lib", fast = "build/pd/macro_libs/fakeram_256x64.lib" }
-
-# Power over the sustained stream only, which the workload run marks.
-[power]
-workload = "test=workload"
-from_ns = "stream_start_ns"
-to_ns = "stream_end_ns"
-macro_mw.fakeram_256x64 = 1.8
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

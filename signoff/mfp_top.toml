@@ -1,10 +1,16 @@
-include = "signoff/mfp_top.limits.toml"
+include = ["signoff/mfp_top.limits.toml", "signoff/mfp_top$variant.power.toml"]
+name = "mfp_top$variant"
 design = "design.json"
+
+# The functional power run is the default. With -D variant=-shift the power
+# and IR runs take the shift workload, and only [power] differs.
+[vars]
+variant = ""
 
 [files]
 synth = "build/flow/results/asap7/mfp_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mfp_top/base/6_final.odb"
-gds = "build/flow/results/asap7/mfp_top/base/6_final.gds"
+odb = "build/flow/results/asap7/mfp_top/eco/6_final.odb"
+gds = "build/flow/results/asap7/mfp_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,19 +28,26 @@ sdc = ["constraints/mfp_top.sdc"]
 name = "bist"
 sdc = ["constraints/mfp_top.sdc"]
 
+# The partition's own run of the same variant gives its power and its
+# verdict for the levels check.
 [[macro]]
 name = "mfp_plane"
 lef = "build/flow/views/mfp_plane.lef"
-gds = "build/flow/results/asap7/mfp_plane/base/6_final.gds"
+gds = "build/flow/results/asap7/mfp_plane/eco/6_final.gds"
+report = "build/pd/signoff/mfp_plane$variant/report.json"
 lib = { slow = "build/flow/views/mfp_plane_slow.lib", typical = "build/flow/views/mfp_plane_typical.lib", fast = "build/flow/views/mfp_plane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+# The power runs add power.macro_mw to the register file's Liberty power, so
+# the Liberty read here is a build-time copy without internal and leakage
+# power (make -f flow/flow.mk macro-libs). Its timing is the kit's.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+lib = { slow = "build/pd/macro_libs/fakeregfile_64x64.lib", typical = "build/pd/macro_libs/fakeregfile_64x64.lib", fast = "build/pd/macro_libs/fakeregfile_64x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -77,10 +90,10 @@ modes = ["func", "bist"]
 period_ns = 1.25
 uncertainty_ns = [0.010, 0.150]
 
-# Scan and BIST status ports in the functional modes: half the clk period
-# outside, like the output stream.
+# BIST status ports in the functional modes: half the clk period outside,
+# like the output stream.
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "bist_done", "bist_fail"]
+name = ["bist_done", "bist_fail"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]

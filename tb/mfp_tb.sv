@@ -12,6 +12,7 @@ module mfp_tb;
   localparam int RING_RESET_CYCLES = 8;
   localparam int DIVIDER_CYCLES = 100;
   localparam int BIST_CYCLES = 4000;
+  localparam int MARCH_CYCLES = 10 * 256;
   localparam real MAX_BAND_ROW_CYCLES = 96.0;
   localparam int MAX_BAND_FILL_CYCLES = 10000;
 
@@ -67,6 +68,8 @@ module mfp_tb;
   bit failed = 1'b0;
   bit trace = 1'b0;
   realtime watchdog_ns = 3.0e6;
+  bit clk_running = 1'b1;
+  bit ring_clk_running = 1'b1;
 
   // ports
   logic         clk = 1'b0;
@@ -1460,6 +1463,31 @@ module mfp_tb;
     wait_commit_done();
     send_frame(commit_config);
     wait_video_idle();
+
+    // a commit while a frame of 255 bands streams, then a taller frame right
+    // behind it whose rows arrive slowly, so that its first output row has
+    // to wait for rows that the previous frame's geometry did not need
+    first = random_config(255, 1);
+    configure(first);
+    second = random_config(1, 20);
+    second.warp[0] = make_warp(0.5, 6.5, 1.0, 0.0, 0.0, 1.0);
+    second.warp[1] = make_warp(-2.25, 10.25, 1.0, 0.0, 0.0, 1.0);
+    second.warp[2] = make_warp(1.0, 3.75, 1.0, 0.0, 0.0, 1.0);
+    second.warp[3] = make_warp(0.0, 14.0, 1.0, 0.0, 0.0, 1.0);
+    second = normalize(second);
+    started = source_frames_started;
+    send_frame(first);
+    wait_frames_started(started + 1);
+    wait_commit_done();
+    write_config(second);
+    commit();
+    wait_request();
+    send_frame(second);
+    wait_frames_started(started + 2);
+    source_gap_percent = 85;
+    wait_video_idle();
+    source_gap_percent = 0;
+    wait_commit_done();
   endtask
 
   task automatic test_small_frames();
@@ -1782,6 +1810,10 @@ module mfp_tb;
     end
     $display("BIST run on a %s done after %0d cycles at %0.0f ns, bist_fail %0b", what, clk_cycle - start,
              $realtime, bist_fail);
+    if (clk_cycle - start < MARCH_CYCLES) begin
+      fail($sformatf("bist_done %0d cycles after bist_start, fewer than the %0d operations of March C- on a 256-word SRAM",
+                     clk_cycle - start, MARCH_CYCLES));
+    end
     if (!faulty && sram_fault_ns >= 0.0 && $realtime > sram_fault_ns) begin
       bench_error($sformatf("+sram_fault_ns=%0.0f falls in the fault-free run", sram_fault_ns));
     end
@@ -1860,16 +1892,177 @@ module mfp_tb;
   // 1, 5, 9 and so on
   longint test_edges = 0;
 
-  task automatic run_test_clock(int cycles, bit random_scan);
-    repeat (cycles) begin
-      #(TEST_PERIOD_NS / 2.0);
-      test_clk = 1'b1;
-      if (test_mode) test_edges++;
-      #(TEST_PERIOD_NS / 2.0);
-      test_clk = 1'b0;
-      if (random_scan) scan_in = {14'($urandom), $urandom};
+  // tester sequence
+  realtime test_clk_change_ns = -1.0e9;
+  realtime static_change_ns = -1.0e9;
+  int clear_edges = 0;
+  logic test_clk_before = 1'b0;
+  logic [1:0] static_before = 2'b00;
+
+  always @(test_clk) begin
+    if (test_clk !== test_clk_before) begin
+      if ($realtime - static_change_ns < TEST_PERIOD_NS) begin
+        fail("test_clk started within one test_clk period of a test_mode or scan_en change");
+      end
+      test_clk_change_ns = $realtime;
+      if (test_clk && !test_mode) clear_edges++;
+      test_clk_before = test_clk;
     end
+  end
+
+  always @(test_mode or scan_en) begin
+    if ({test_mode, scan_en} !== static_before) begin
+      if (test_clk || $realtime - test_clk_change_ns < TEST_PERIOD_NS) begin
+        fail($sformatf("test_mode %0b scan_en %0b changed while test_clk was running", test_mode, scan_en));
+      end
+      static_change_ns = $realtime;
+      if (test_mode && !static_before[1] && clear_edges < 2) begin
+        fail($sformatf("test_mode rose after %0d test_clk edges with test_mode low, fewer than two", clear_edges));
+      end
+      if (!test_mode) clear_edges = 0;
+      static_before = {test_mode, scan_en};
+    end
+  end
+
+  // scan chains: chain c runs from scan_in[c] to scan_out[c] and shifts on
+  // the shift clock of its level
+  localparam int CHAINS = 46;
+  localparam int TOP_CHAINS = 6;
+  localparam int PLANE_CHAINS = 10;
+
+  localparam int SHIFT_RECORD = 4096;
+
+  logic [CHAINS-1:0] scan_out_before;
+  bit scan_out_sampled = 1'b0;
+  bit chain_in[CHAINS][SHIFT_RECORD];
+  bit chain_out[CHAINS][SHIFT_RECORD];
+  int chain_in_count[CHAINS];
+  int chain_out_count[CHAINS];
+
+  function automatic int chain_phase(int chain);
+    return (chain < TOP_CHAINS) ? 0 : (chain - TOP_CHAINS) / PLANE_CHAINS;
+  endfunction
+
+  function automatic void scan_session_start();
+    scan_out_sampled = 1'b0;
+    test_edges = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      chain_in_count[c] = 0;
+      chain_out_count[c] = 0;
+    end
+  endfunction
+
+  // scan_out is sampled ahead of every rising edge of test_clk, and a bit
+  // may only have changed at the edge that clocks its level
+  function automatic void scan_out_sample();
+    logic [CHAINS-1:0] changed;
+    int phase;
+    if (!test_mode) return;
+    if (scan_out_sampled && test_edges > 0) begin
+      phase = int'((test_edges - 1) % 4);
+      changed = scan_out ^ scan_out_before;
+      for (int c = 0; c < CHAINS; c++) begin
+        if (changed[c] && chain_phase(c) != phase) begin
+          fail($sformatf("scan_out[%0d] changed at test_clk edge %0d, which clocks shift_clk%0d and not shift_clk%0d",
+                         c, test_edges, phase, chain_phase(c)));
+        end
+        if (scan_en && chain_phase(c) == phase && chain_out_count[c] < SHIFT_RECORD) begin
+          chain_out[c][chain_out_count[c]] = scan_out[c];
+          chain_out_count[c]++;
+        end
+      end
+    end
+    scan_out_before = scan_out;
+    scan_out_sampled = 1'b1;
+  endfunction
+
+  function automatic void scan_in_sample();
+    int phase;
+    if (!test_mode || !scan_en) return;
+    phase = int'((test_edges - 1) % 4);
+    for (int c = 0; c < CHAINS; c++) begin
+      if (chain_phase(c) == phase && chain_in_count[c] < SHIFT_RECORD) begin
+        chain_in[c][chain_in_count[c]] = scan_in[c];
+        chain_in_count[c]++;
+      end
+    end
+  endfunction
+
+  task automatic test_clock_cycle(bit random_scan);
+    #(TEST_PERIOD_NS / 2.0);
+    scan_out_sample();
+    test_clk = 1'b1;
+    if (test_mode) test_edges++;
+    scan_in_sample();
+    #(TEST_PERIOD_NS / 2.0);
+    test_clk = 1'b0;
+    if (random_scan) scan_in = {14'($urandom), $urandom};
   endtask
+
+  task automatic run_test_clock(int cycles, bit random_scan);
+    repeat (cycles) test_clock_cycle(random_scan);
+  endtask
+
+  // flip-flops between scan_in and scan_out, found from the shift record:
+  // 0 where scan_out never moved (no chain yet, as in RTL), -1 where
+  // scan_out is not scan_in delayed
+  function automatic int chain_length(int chain, int longest);
+    int shifts;
+    int ones;
+    bit same;
+    shifts = chain_out_count[chain];
+    if (shifts == 0) return -1;
+    ones = 0;
+    for (int n = 0; n < shifts; n++) ones += int'(chain_out[chain][n]);
+    if (ones == 0 || ones == shifts) return 0;
+    for (int length = 1; length <= longest; length++) begin
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        same = 1'b1;
+        for (int n = length - 1; n < shifts && same; n++) begin
+          same = chain_out[chain][n] == (chain_in[chain][n - length + 1] ^ 1'(polarity));
+        end
+        if (same) return length;
+      end
+    end
+    return -1;
+  endfunction
+
+  // level 0 is the top and level p+1 partition p, and each level has all
+  // its chains at scan_out or none
+  function automatic void check_chains(int shifts);
+    int length [CHAINS];
+    int first;
+    int count;
+    int shortest;
+    int longest;
+    string name;
+    for (int c = 0; c < CHAINS; c++) begin
+      length[c] = chain_length(c, shifts / 2);
+      if (length[c] < 0) begin
+        fail($sformatf("scan_out[%0d] is not scan_in[%0d] delayed by at most %0d shifts", c, c, shifts / 2));
+        return;
+      end
+    end
+    for (int level = 0; level < 5; level++) begin
+      first = (level == 0) ? 0 : TOP_CHAINS + PLANE_CHAINS * (level - 1);
+      count = (level == 0) ? TOP_CHAINS : PLANE_CHAINS;
+      name = (level == 0) ? "top" : $sformatf("partition %0d", level - 1);
+      shortest = length[first];
+      longest = length[first];
+      for (int c = first; c < first + count; c++) begin
+        if ((length[c] == 0) != (length[first] == 0)) begin
+          fail($sformatf("%s: scan_out[%0d] %s, scan_out[%0d] %s", name, c,
+                         (length[c] == 0) ? "never moved" : "shifted", first,
+                         (length[first] == 0) ? "never moved" : "shifted"));
+          return;
+        end
+        if (length[c] < shortest) shortest = length[c];
+        if (length[c] > longest) longest = length[c];
+      end
+      if (longest == 0) $display("scan chains of the %s: none at scan_out", name);
+      else $display("scan chains of the %s: %0d to %0d flip-flops", name, shortest, longest);
+    end
+  endfunction
 
   // capture mode: the top and the ring node run on shift_clk0, so the ports
   // are sampled at its rising edges and driven half a test_clk period later
@@ -1975,6 +2168,7 @@ module mfp_tb;
     if (test_edges % 4 != 0) bench_error("capture cycle not aligned to shift_clk0");
     #(TEST_PERIOD_NS / 2.0);
     capture_sample();
+    scan_out_sample();
     test_clk = 1'b1;
     test_edges++;
     #(TEST_PERIOD_NS / 2.0);
@@ -2020,7 +2214,12 @@ module mfp_tb;
     capture_drive = 1'b0;
   endtask
 
-  task automatic test_shift();
+  // shift clock cycles of random fill: the first pass fills every chain
+  // (about 800 flip-flops at the top), and power is taken over the rest
+  localparam int FILL_SHIFTS = 1024;
+  localparam int WINDOW_SHIFTS = 2560;
+
+  task automatic test_shift_workload();
     config_t cfg;
     power_up();
     cfg = random_config(1, 8);
@@ -2039,17 +2238,24 @@ module mfp_tb;
     ring_reset_fall();
     repeat (RING_RESET_CYCLES + 2) @(posedge ring_clk);
 
+    // the test modes run on test_clk alone
+    clk_running = 1'b0;
+    ring_clk_running = 1'b0;
+    #(RING_PERIOD_NS);
+
     // tester sequence: the counter is cleared with test_mode low, and
     // scan_en and test_mode change only while test_clk is stopped
     run_test_clock(4, 1'b0);
     #(5.0);
     test_mode = 1'b1;
     scan_en = 1'b1;
-    test_edges = 0;
+    scan_session_start();
     #(5.0);
+    run_test_clock(4 * FILL_SHIFTS, 1'b1);
     $display("FIGURE shift_start_ns %0.0f", $realtime);
-    run_test_clock(2400, 1'b1);
+    run_test_clock(4 * WINDOW_SHIFTS, 1'b1);
     $display("FIGURE shift_end_ns %0.0f", $realtime);
+    check_chains(FILL_SHIFTS + WINDOW_SHIFTS);
     #(5.0);
     scan_en = 1'b0;
     #(5.0);
@@ -2063,8 +2269,13 @@ module mfp_tb;
     test_mode = 1'b0;
     scan_in = '0;
     #(5.0);
+    clk_running = 1'b1;
+    ring_clk_running = 1'b1;
 
-    // back to the functional mode through both resets
+    // back to the functional mode through both resets, which capture mode
+    // left high
+    core_seen_high = 1'b1;
+    ring_seen_high = 1'b1;
     core_power_up = 1'b1;
     ring_power_up = 1'b1;
     rst_n = 1'b0;
@@ -2149,10 +2360,10 @@ module mfp_tb;
     ring_recip = reset_config().recip;
     set_active(reset_config());
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever #(period_ns / 2.0) clk = ~clk & clk_running;
       begin
         #(RING_PHASE_NS);
-        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk & ring_clk_running;
       end
       begin
         #(watchdog_ns);
@@ -2172,7 +2383,7 @@ module mfp_tb;
       "ring_reset": test_ring_reset();
       "resets": test_resets();
       "bist": test_bist();
-      "shift": test_shift();
+      "shift_workload": test_shift_workload();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -20,9 +20,51 @@ runs=(
   "+test=ring_reset +seed=8"
   "+test=resets +seed=9"
   "+test=bist +sram_fault_ns=11000 +sram_fault_end_ns=14500 +regfile_fault_ns=14500 +regfile_fault_end_ns=18000"
-  "+test=shift +seed=11"
+  "+test=shift_workload +seed=11"
   "+test=random +seed=12"
 )
+
+# bad inputs: each patch under tests/cases/bench names its run and the
+# failure that the bench must report for it. The RTL's own assertions are
+# left out, so that the bench has to find the fault itself.
+if [ "${1:-}" = "--cases" ]; then
+  passed=0
+  failed=0
+  for case_patch in tests/cases/bench/*.patch; do
+    name=$(basename "$case_patch" .patch)
+    work="$out/cases/$name"
+    rm -rf "$work"
+    mkdir -p "$work"
+    cp -r rtl tb macros model "$work/"
+    run=$(sed -n 's/^run: //p' "$case_patch")
+    expect=$(sed -n 's/^expect: //p' "$case_patch")
+    if [ -z "$run" ] || [ -z "$expect" ]; then
+      verdict="FAIL, no run or expect line"
+    elif ! patch -s -d "$work" -p1 < "$case_patch" > "$work/patch.log" 2>&1; then
+      verdict="FAIL, patch does not apply"
+    elif ! (cd "$work" && verilator --binary --timing -j 2 --top-module mfp_tb --timescale 1ns/1ps -Wno-fatal \
+              -Wno-lint -Wno-style --no-assert --Mdir obj -o mfp_tb -CFLAGS -O0 "${files[@]}" > build.log 2>&1); then
+      verdict="FAIL, build failed"
+    else
+      # shellcheck disable=SC2086
+      (cd "$work" && timeout 600 obj/mfp_tb $run +period_ns=$period_ns > run.log 2>&1)
+      if grep "^BENCH FAIL" "$work/run.log" | grep -qF -- "$expect"; then
+        verdict=PASS
+      else
+        verdict="FAIL, the run did not fail with: $expect"
+      fi
+    fi
+    if [ "$verdict" = PASS ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+    printf '%-28s %s\n' "$name" "$verdict"
+  done
+  echo "$passed passed, $failed failed"
+  [ "$passed" -gt 0 ] && [ "$failed" -eq 0 ]
+  exit
+fi
 
 if [ $# -gt 0 ]; then
   selected=()
