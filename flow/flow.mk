@@ -220,19 +220,21 @@ macro-libs:
 # The shift variants (-D variant=-shift) differ only in the power run. The
 # top reads the partition's run of the same variant.
 SIGNOFF_RUNS := $(MFP_ROOT)/build/pd/signoff
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 .PHONY: plane-signoff plane-signoff-shift top-signoff top-signoff-shift
 plane-signoff: macro-libs plane-eco
-	cd $(MFP_ROOT) && taskset -c $(PLANE_CPUS) signoff run signoff/mfp_plane.toml --out $(SIGNOFF_RUNS)/mfp_plane
+	cd $(MFP_ROOT) && taskset -c $(PLANE_CPUS) signoff run signoff/mfp_plane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/mfp_plane
 
 plane-signoff-shift: macro-libs plane-eco
-	cd $(MFP_ROOT) && taskset -c $(PLANE_CPUS) signoff run signoff/mfp_plane.toml -D variant=-shift \
+	cd $(MFP_ROOT) && taskset -c $(PLANE_CPUS) signoff run signoff/mfp_plane.toml -D variant=-shift $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_RUNS)/mfp_plane-shift
 
 top-signoff: macro-libs top-eco
-	cd $(MFP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/mfp_top.toml --out $(SIGNOFF_RUNS)/mfp_top
+	cd $(MFP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/mfp_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/mfp_top
 
 top-signoff-shift: macro-libs top-eco
-	cd $(MFP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/mfp_top.toml -D variant=-shift \
+	cd $(MFP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/mfp_top.toml -D variant=-shift $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_RUNS)/mfp_top-shift
 
 # continuous integration

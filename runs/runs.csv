@@ -18,3 +18,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 007,mfp_plane,5_2_route,,,,0,0,,,first RTL; detailed route 34 min at 6 threads; replaced after an RTL change
 007,mfp_plane,5_1_grt,1.1,0,8.0,0,,4401,,new RTL; 1633 + 97 hold buffers
 007,mfp_plane,6_final,14.8,0,2.3,0,0,4401,55.3,signoff slack; hold buffers 2.9%; SLVT 16.8%; 10 chains of 411-412; IR 0.79%
+009,mfp_plane,5_1_grt,2.7,0,,0,,,,larger core; M5 straps at 2.16 um; 2392 + 87 hold buffers
+009,mfp_plane,6_final,-2.3,-2.3,1.6,0,0,4399,53.3,before the ECO (flow's final report)
+009,mfp_plane,eco,15.6,0,1.6,0,0,4399,53.3,sign-off slack after 23 cells to SLVT; IR 0.255%; hold buffers 4.11%; SLVT 16.56%
