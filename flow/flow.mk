@@ -283,3 +283,12 @@ top-eco: top-final
 top-bumps:
 	MFP_ODB=$(TOP_FINAL)/6_final.odb MFP_SOURCES_FILE=$(MFP_ROOT)/signoff/mfp_top.bumps.toml \
 	  $(call openroad,$(TOP_CPUS)) $(MFP_ROOT)/scripts/bump_sources.tcl
+
+# Flat timing of the top with the four partitions' netlists and parasitics,
+# every mode at SS and FF, and its bad-input cases.
+.PHONY: flat-timing flat-timing-cases
+flat-timing:
+	cd $(MFP_ROOT) && taskset -c $(TOP_CPUS) scripts/flat_timing.sh
+
+flat-timing-cases:
+	cd $(MFP_ROOT) && taskset -c $(TOP_CPUS) scripts/flat_timing.sh cases

@@ -6,7 +6,7 @@
 mode = "shift"
 # clk is stopped in the test modes; the bench takes the shift clock's 5 ns as
 # its period so that the run's clock matches the mode's
-workload = "test=shift_workload +seed=11 +period_ns=5"
+workload = "+test=shift_workload +seed=11 +period_ns=5"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
 macro_mw.fakeregfile_64x64 = 0.2
