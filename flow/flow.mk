@@ -122,9 +122,12 @@ plane-report:
 plane-checks: plane-gp
 	MFP_STAGE=3_3_place_gp $(call run,mfp_plane,$(PLANE_CPUS),checks.tcl,3_3_checks)
 
+# The final layout must be at 54%. At placement the check expects 1.8 points
+# less, which is what the tree and hold repair added in run 009.
 PLANE_CHECK_ODB ?= $(PLANE_RESULTS)/3_place.odb
+PLANE_UTIL_TARGET ?= 52.2
 plane-check-floorplan:
-	MFP_LEVEL=mfp_plane MFP_ODB=$(PLANE_CHECK_ODB) MFP_CHAINS=10 \
+	MFP_UTIL_TARGET=$(PLANE_UTIL_TARGET) MFP_LEVEL=mfp_plane MFP_ODB=$(PLANE_CHECK_ODB) MFP_CHAINS=10 \
 	  $(call openroad,$(PLANE_CPUS)) $(MFP_ROOT)/scripts/check_floorplan.tcl
 
 # The check must fail on a partition with one SRAM turned away from its pin

@@ -151,9 +151,10 @@ if {$level eq "mfp_plane"} {
   }
   set utilization [expr {100.0 * $area / (($core_right - $core_left) * ($core_top - $core_bottom))}]
   set tolerance [expr {[info exists ::env(MFP_UTIL_TOLERANCE)] ? $::env(MFP_UTIL_TOLERANCE) : 2.0}]
+  set target [expr {[info exists ::env(MFP_UTIL_TARGET)] ? $::env(MFP_UTIL_TARGET) : 54.0}]
   puts [format "utilization %.1f%% (cells, taps and macros over the core)" $utilization]
-  expect {abs($utilization - 54.0) <= $tolerance} \
-    [format "utilization %.1f%%, not 54%% within %.1f points" $utilization $tolerance]
+  expect {abs($utilization - $target) <= $tolerance} \
+    [format "utilization %.1f%%, not %.1f%% within %.1f points" $utilization $target $tolerance]
 } else {
   lassign $die_box die_left die_bottom die_right die_top
   set width [expr {$die_right - $die_left}]

@@ -54,7 +54,8 @@ step plane_scan_flush scripts/scan_flush.sh mfp_plane
 step scan_flush_cases scripts/scan_flush.sh cases
 step top_scan_flush scripts/scan_flush.sh mfp_top
 step flat_timing flow flat-timing
-step plane_floorplan flow plane-check-floorplan PLANE_CHECK_ODB=build/flow/results/asap7/mfp_plane/eco/6_final.odb
+step plane_floorplan flow plane-check-floorplan PLANE_CHECK_ODB=build/flow/results/asap7/mfp_plane/eco/6_final.odb \
+  PLANE_UTIL_TARGET=54
 step top_floorplan flow top-check-floorplan TOP_CHECK_ODB=build/flow/results/asap7/mfp_top/eco/6_final.odb
 step plane_shares flow plane-shares
 step top_shares flow top-shares
