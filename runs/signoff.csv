@@ -17,3 +17,21 @@ mfp_plane,setup_slack_ns,0.015587
 mfp_plane,synth_cells,27773
 mfp_plane,timed_endpoints,35536
 mfp_plane,wire_length_um,198356
+mfp_plane-shift,bench_band_fill_cycles,1
+mfp_plane-shift,bench_band_row_cycles,96
+mfp_plane-shift,bench_shift_end_ns,21393
+mfp_plane-shift,bench_shift_start_ns,8593
+mfp_plane-shift,bench_stream_end_ns,39986
+mfp_plane-shift,bench_stream_start_ns,1988
+mfp_plane-shift,cell_area_um2,4399.25
+mfp_plane-shift,core_area_um2,19007.7
+mfp_plane-shift,die_area_um2,20219.8
+mfp_plane-shift,excepted_endpoints,0
+mfp_plane-shift,exceptions,3
+mfp_plane-shift,hold_slack_ns,0.001598
+mfp_plane-shift,period_ns,1
+mfp_plane-shift,power_mw,6.51988
+mfp_plane-shift,setup_slack_ns,0.015587
+mfp_plane-shift,synth_cells,27773
+mfp_plane-shift,timed_endpoints,35536
+mfp_plane-shift,wire_length_um,198356

@@ -51,7 +51,11 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # placement
-export PLACE_DENSITY = 0.55
+# The west column holds ingress, depth-to-weight, broadcast, ring node and
+# commit logic, about 3,200 um2 in 25 x 283 um. At 0.55 it could not hold
+# them, and the placer spread the broadcast's skid buffer into the east
+# column, 320 um from its output registers.
+export PLACE_DENSITY = 0.70
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(MFP_FLOW)/repair_place.tcl
 

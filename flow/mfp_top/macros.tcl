@@ -79,6 +79,25 @@ foreach plane $planes position {{0 0} {0 1} {1 0} {1 1}} {
 }
 set east_column [expr {[lindex $columns 1] + $plane_width}]
 
+# channels
+# The centre row channel carries the west partitions' pixel outputs east and
+# the broadcast to the north partitions, and the south channel the south
+# pins' nets. Soft blockages keep the placer's logic out of both, so that
+# only repeaters stand there; with logic in them, global routing overflowed
+# in the centre. The column channel stays open: the east partitions'
+# broadcast registers belong beside their west-edge pins.
+set grid_left [ord::microns_to_dbu [lindex $columns 0]]
+set grid_right [ord::microns_to_dbu $east_column]
+set row_gap_bottom [ord::microns_to_dbu [expr {[lindex $rows 0] + $plane_height}]]
+set row_gap_top [ord::microns_to_dbu [lindex $rows 1]]
+set grid_bottom [ord::microns_to_dbu [lindex $rows 0]]
+set core_floor [ord::microns_to_dbu $core_bottom]
+foreach box [list [list $grid_left $row_gap_bottom $grid_right $row_gap_top] \
+                  [list $grid_left $core_floor $grid_right $grid_bottom]] {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
+
 # register files
 # Eight fakeregfile_64x64 in facing pairs (MY beside R0, pins towards a 10 um
 # channel), two columns of four in the east column below the keep-out.
