@@ -21,3 +21,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 009,mfp_plane,5_1_grt,2.7,0,,0,,,,larger core; M5 straps at 2.16 um; 2392 + 87 hold buffers
 009,mfp_plane,6_final,-2.3,-2.3,1.6,0,0,4399,53.3,before the ECO (flow's final report)
 009,mfp_plane,eco,15.6,0,1.6,0,0,4399,53.3,sign-off slack after 23 cells to SLVT; IR 0.255%; hold buffers 4.11%; SLVT 16.56%
+010,mfp_top,3_place,-381.9,-11028.2,,,,,,density 0.55 with soft blockages on all channels; skid buffer in the east column
+010,mfp_top,3_place,-120.6,-1683.8,,,,,,density 0.70; logic kept out of the row and south channels
+010,mfp_top,4_cts,,,,,,4785,,1908 hold buffers (2.91%); shift stagger within tolerance at SS and FF
+010,mfp_top,5_1_grt,,,,1982,,,,overflow at the channel crossing after 20 extra iterations; not routed

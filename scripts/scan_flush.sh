@@ -12,8 +12,8 @@ cd "$(dirname "$0")/.."
 level=${1:-}
 case_file=${2:-}
 out_root=${SCAN_FLUSH_OUT:-build/scan_flush}
-plane_netlist=${SCAN_FLUSH_PLANE_NETLIST:-build/flow/results/asap7/mfp_plane/base/6_final.v}
-top_netlist=${SCAN_FLUSH_TOP_NETLIST:-build/flow/results/asap7/mfp_top/base/6_final.v}
+plane_netlist=${SCAN_FLUSH_PLANE_NETLIST:-build/flow/results/asap7/mfp_plane/eco/6_final.v}
+top_netlist=${SCAN_FLUSH_TOP_NETLIST:-build/flow/results/asap7/mfp_top/eco/6_final.v}
 plane_chains=${SCAN_FLUSH_PLANE_CHAINS:-flow/mfp_plane/scan_chains.txt}
 top_chains=${SCAN_FLUSH_TOP_CHAINS:-flow/mfp_top/scan_chains.txt}
 jobs=${SCAN_FLUSH_JOBS:-$(nproc)}
