@@ -11,15 +11,18 @@ Hand-off views
 The partition's views are written by ``make -f flow/flow.mk plane-views``
 under ``build/flow/views/``: LEF, Liberty for the slow, fast and typical
 corners (each written in a session with one corner loaded, from an SDC without
-a driving cell) and the SDC of each corner. Its GDS and netlist are in the
-partition's final results. The top's views (GDS with the four partitions
+a driving cell) and the SDC of each corner, with the partition's mean clock
+insertion delay at each corner beside them (``mfp_plane_CORNER.insertion``,
+in ps), which the top's clock balancing reads. They come from the partition's
+routed database after its timing ECO; its GDS, netlist and SPEF are in
+``build/flow/results/asap7/mfp_plane/eco/``. The top's views (GDS with the four partitions
 merged, LEF, Liberty, netlist, SPEF and SDC by mode) are not built yet,
 because the top is not routed.
 
 Placement in the chip
 ---------------------
 
-* The block is a 1.5:1 rectangle with its long side east-west.
+* The block is a 1.5:1 rectangle, 445.5 x 297 um, with its long side east-west.
 * The 70 x 70 um corner at the north-east is empty: no cells, routing, straps
   or bumps. The display PHY's PLL goes there, on its own supply.
 * RGB-D input pins are on the west edge, the output stream on the east edge,
