@@ -7,7 +7,8 @@ plan was changed for each, and each names the bench run, script or sign-off
 check that covers it. Bench runs are named by their plusargs (``test=NAME``).
 Findings S1 and S2 came from a second reading of the plan, and S3 from the
 partition's design, where the R13 fix turned out not to cover the frame
-edges.
+edges. S4 to S6 came from the top's layout runs (run 010) and from the scan
+flush bench.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +58,7 @@ edges.
      - serious
      - scan_en and test_mode change only while test_clk is stopped; timing
        holds them by case analysis with that reason.
-     - test=shift; signoff sdc and exceptions checks; scan flush simulation
+     - test=shift_workload; signoff sdc and exceptions checks; scan flush simulation
    * - R6
      - The shift-clock Johnson counter had no reset, so its power-up state
        decides the shift-clock order and a scan swap would make the clocks
@@ -147,7 +148,7 @@ edges.
      - The tester sequence requires at least two test_clk edges with
        test_mode low, then a stopped clock, before test_mode rises (interface
        specification, Test modes).
-     - test=shift follows the sequence; scan flush simulation from every
+     - test=shift_workload follows the sequence; scan flush simulation from every
        counter start state
    * - S2
      - A core reset during a pending commit makes the core forget the
@@ -168,3 +169,31 @@ edges.
        the same row reuses that value and reads no SRAM (interface
        specification, Strip buffer).
      - test=magnify and test=pose (band_row_cycles at most 96)
+   * - S4
+     - With the partitions centred in height, partitions 0 and 2 kept about
+       1 um between their south edge, where their clock, reset, scan, test
+       and BIST pins are, and the core edge; global routing found no track.
+     - serious
+     - A 10.8 um channel below the south row; the die grows to
+       445.5 x 297 um (plan, Floorplan).
+     - make -f flow/flow.mk top-check-floorplan; global route of the top
+   * - S5
+     - The plan placed test control at the south centre; the four shift
+       clocks then reach the partitions over wires 85 to 225 um long, and a
+       clock-tree trial measured 1045.7 and 1410.5 ps between successive
+       partitions at SS.
+     - serious
+     - The counter, the phase inverters and the partition clock muxes stand
+       midway between the four partition clock pins, and buffers beside
+       each mux balance the pins against the top's registers (plan, Clocks
+       and modes).
+     - make -f flow/flow.mk top-stagger at SS and FF
+   * - S6
+     - Raising test_mode with the counter cleared gives the flops of
+       partitions 2 and 3 one clock edge, since shift_clk2 and shift_clk3
+       are high while the counter is clear.
+     - minor
+     - None: the edge comes before any shift and changes no compared bit.
+       ATPG set-up must count it.
+     - scan flush simulation (tests/scan_flush_top_tb.sv) skips gated
+       clock pins until their clock first falls
