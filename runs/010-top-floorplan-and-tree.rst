@@ -72,8 +72,9 @@ overflow after 15 extra iterations, with the broadcast to partitions 2 and 3
 and the pixel outputs of partitions 0 and 1 both turning there. Soft
 blockages now keep logic out of the row and south channels, but the column
 channel fills with the broadcast (runs/top-4_cts.png), and the crossing
-still overflowed (1,982 after 20 iterations, with the router disabling
-non-default rules one net at a time). The partition's pins make it harder:
+still overflowed: 2,215 cells after 25 extra iterations at commit 995a60e,
+when the router began to drop non-default rules one net at a time and the
+run was stopped. The partition's pins make it harder:
 its 34 east-edge pins stand within 3.2 um and its 80 west-edge pins within
 7.6 um at mid-height, so each bus enters the channel at one point.
 

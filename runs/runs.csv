@@ -24,4 +24,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 010,mfp_top,3_place,-381.9,-11028.2,,,,,,density 0.55 with soft blockages on all channels; skid buffer in the east column
 010,mfp_top,3_place,-120.6,-1683.8,,,,,,density 0.70; logic kept out of the row and south channels
 010,mfp_top,4_cts,,,,,,4785,,1908 hold buffers (2.91%); shift stagger within tolerance at SS and FF
-010,mfp_top,5_1_grt,,,,1982,,,,overflow at the channel crossing after 20 extra iterations; not routed
+010,mfp_top,5_1_grt,,,,2215,,,,overflow at the channel crossing after 25 extra iterations; stopped; not routed

@@ -12,7 +12,7 @@ hardened partition, `mfp_plane`, with 40 SRAM macros in all.
 
 The design is **not signed off**. The partition is routed to GDS and passes
 every sign-off check but one (run 009): `signoff run` gives SIGNOFF OPEN for
-both its functional and its shift variant, with the clock slew of one port
+both its functional and its shift variant (27 and 26 checks passed), with the clock slew of one port
 flop (72.2 ps against 60 ps at TT) on the pending list. The top is placed and
 has a clock tree, but its global routing overflowed at the east edge of
 partition 0 and the channel crossing (run 010), so it has no route, no GDS and
