@@ -85,10 +85,20 @@ bist_mode_in is the port register of bist_mode, placed at the south pins,
 away from every other flop of its leaf cluster, at the end of a long leaf
 wire. It is listed in signoff/pending.
 
-The shift variant (-D variant=-shift) ran once and failed its power check:
-the workload ran the bench's clk at 1 ns while the shift mode signs off at
-5 ns. The workload now passes +period_ns=5 (clk is stopped in the test modes
-anyway), and that variant runs again.
+A later full run, with the recorded figures, gives::
 
-Not checked here: flat timing with the top, and the scan flush on this
-netlist (its chain definition was rewritten from this database).
+    SIGNOFF OPEN mfp_plane (not signed off): 27 passed; open: clocks
+
+The shift variant (-D variant=-shift) first failed its power check: the
+workload ran the bench's clk at 1 ns while the shift mode signs off at 5 ns,
+and then its name mixed a run's name with plusargs. Given as plusargs with
++period_ns=5 (clk is stopped in the test modes anyway), it passes::
+
+    SIGNOFF OPEN mfp_plane-shift (not signed off): 26 passed; open: clocks
+    power_mw 6.52   macro_power_mw 1.6   ir_drop_pct 0.088
+
+The scan flush (scripts/scan_flush.sh mfp_plane) passes on the ECO
+variant's netlist with the regenerated chain definition: two seeds, 840
+shifts at 200 MHz, 4,114 cells, no mismatch.
+
+Not checked here: flat timing with the top, which has no routed netlist.
