@@ -74,7 +74,9 @@ flops of partitions 2 and 3 one clock edge, since the cleared counter holds
 their shift clocks high (harmless for shift, to be known for ATPG set-up);
 the scan flush is a zero-delay connectivity and phase check, not a timing
 check; the top's broadcast path from the skid buffer to the west bc_data
-registers misses setup at placement.
+registers misses setup at placement; `make lint` stops on nine PROCASSINIT
+warnings, one for the assertion enable flag in each module that has
+assertions.
 
 ## Layout of the repository
 
