@@ -62,6 +62,17 @@ if {$scan_mode} {
 # ring_clk. The counter's only other input, test_mode, is static.
 if {$mode eq "flow"} {
   set_clock_groups -physically_exclusive -group {clk ring_clk} -group test_clk
+  # Scan hops between clk and ring_clk flops shift on shift_clk0 at 200 MHz,
+  # where sign-off times them. Between the functional clocks the flow would
+  # set them up in 1 ns less ring_clk's 300 ps uncertainty and the trees'
+  # skew, which no mode has (-238 ps at global route, run 011). Their hold
+  # check stays, because it stands for the same hop in shift. The scan pins
+  # exist only from the floorplan on.
+  set scan_pins [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_pins]} {
+    set_false_path -setup -from [get_clocks clk] -through $scan_pins -to [get_clocks ring_clk]
+    set_false_path -setup -from [get_clocks ring_clk] -through $scan_pins -to [get_clocks clk]
+  }
 }
 
 # test controls

@@ -197,3 +197,27 @@ flush bench.
        ATPG set-up must count it.
      - scan flush simulation (tests/scan_flush_top_tb.sv) skips gated
        clock pins until their clock first falls
+   * - S7
+     - The 25 um west column cannot hold ingress, depth-to-weight,
+       broadcast, commit logic and ring node (about 3,400 um2) at a
+       placement density of 0.70 once the placer inflates cells for
+       routability; global placement diverged and put the broadcast in the
+       east column, 300 um from the west partitions. With the column
+       channel open, the same logic filled it and global routing overflowed
+       where it meets the row channel (2,215 cells).
+     - serious
+     - The west column is 40 um wide and the die 460.5 x 307 um; soft
+       blockages keep logic out of every channel; the partition's bus pins
+       are spread along the lower part of their edges (plan, Floorplan).
+     - global route of the top (no overflow); make -f flow/flow.mk
+       top-check-floorplan
+   * - S8
+     - The registered copies of the core reset are equal, and synthesis
+       merged them into one flop beside partition 0's reset pin. Its tree
+       reached the west column and the register file gates late, and 834
+       endpoints missed setup by up to 240 ps after the clock tree.
+     - serious
+     - One kept register for the west column, one for the sequencer and one
+       for each partition.
+     - setup at the top's clock tree and sign-off timing
+

@@ -22,7 +22,7 @@ because the top is not routed.
 Placement in the chip
 ---------------------
 
-* The block is a 1.5:1 rectangle, 445.5 x 297 um, with its long side east-west.
+* The block is a 1.5:1 rectangle, 460.5 x 307 um, with its long side east-west.
 * The 70 x 70 um corner at the north-east is empty: no cells, routing, straps
   or bumps. The display PHY's PLL goes there, on its own supply.
 * RGB-D input pins are on the west edge, the output stream on the east edge,

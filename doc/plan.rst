@@ -203,6 +203,12 @@ the reset distribution register and the longest handshake that each reset
 must clear. The behaviour of each reset alone is given in the interface
 specification.
 
+The synchronized core reset is registered once more for each group of its
+loads: the west column, the sequencer with its register-file BIST, and each
+partition. The six registers are equal, and each is marked to be kept, so
+that synthesis does not merge them into one flop whose reset tree spans the
+die (design review S8).
+
 Scan and BIST
 -------------
 
@@ -221,31 +227,44 @@ files, all at 1 GHz and in parallel.
 Floorplan
 ---------
 
-The top is 445.5 x 297 um, a 1.5:1 rectangle with its long side east-west.
+The top is 460.5 x 307 um, a 1.5:1 rectangle with its long side east-west.
 The four partitions, 150.984 x 133.92 um each, stand in a 2 x 2 grid, all in
 orientation R0, with 12 um channels between the columns and between the rows.
-A west column of about 25 um holds ingress, depth-to-weight and broadcast, with
-the ring node at its south end. An east column of about 90 um holds the
-sequencer and its eight register files below a 70 x 70 um keep-out at the
-north-east corner, which belongs to the display PHY's PLL and takes no cells,
-routing, straps or bumps. Test control sits in the centre channel. The width
-adds up as 25 + 151 + 12 + 151 + 102 = 441 um, and the height as
-10.8 + 134 + 12 + 134 = 291 um, plus the margins of the core. The 10.8 um
+A west column of 40 um holds ingress, depth-to-weight, broadcast, commit
+logic and the ring node, about 3,400 um2 of cells. An east column of about
+100 um holds the sequencer and its eight register files below a 70 x 70 um
+keep-out at the north-east corner, which belongs to the display PHY's PLL
+and takes no cells, routing, straps or bumps. The clock multiplexers and the
+shift-clock counter sit in the column channel. The width adds up as
+40 + 151 + 12 + 151 + 102 = 456 um, and the height as
+10.8 + 134 + 12 + 134 = 291 um, plus the margins of the core and a 12 um
+strip above the north partitions that the aspect ratio leaves. The 10.8 um
 channel along the south edge serves the south-edge pins (clock, reset, scan,
 test and BIST) of partitions 0 and 2; with the partitions centred in height,
-global routing found no track to them. The partition was sized
-from the first layout: with the clock tree and hold repair it came to 55.3%
-of a 143.7 x 127.4 um core, so the core grew by 3% to 146.7 x 129.6 um.
+global routing found no track to them. The west column was first planned at
+25 um. At a placement density of 0.70 with the placer's routability
+inflation it could not hold its logic, global placement diverged, and the
+broadcast ended in the east column, 300 um from the west partitions (run
+011). The partition was sized from the first layout: with the clock tree and
+hold repair it came to 55.3% of a 143.7 x 127.4 um core, so the core grew by
+3% to 146.7 x 129.6 um.
 
 RGB-D input is on the west edge and the output stream on the east edge. Ring,
 scan, test and BIST ports and the clocks and resets are on the south edge.
 
 The partition's broadcast pins are on its west edge, and its pixel, credit and
-bc_ready pins on its east edge. The west partitions take the broadcast
-straight from the west column. The east partitions take it through the central
-horizontal channel, which also carries the west partitions' pixel outputs east:
-about 230 signals with their repeaters, on M2, M4 and M6. North-south top
-signals cross the partitions on M7.
+bc_ready pins on its east edge. Each group is spread at a fixed pitch from
+18 um above the partition's south edge upwards: the 80 broadcast pins every
+0.576 um (18 to 64 um) and the 34 east pins every 1.152 um (18 to 56 um).
+The west partitions take the broadcast straight from the west column. The
+south-east partition takes it through the south channel and the north-east
+partition through the centre row channel, and the south-west and north-west
+partitions' pixel outputs run east through the same two channels. Each
+channel thus carries about 110 bus signals with their repeaters, on M2, M4
+and M6, and each bus turns into the column channel over 40 um of its length
+rather than at one point. Soft placement blockages keep logic out of all
+channels, so that only repeaters and the clock multiplexers stand there.
+North-south top signals cross the partitions on M7.
 
 Inside a partition the eight SRAMs stand in facing pairs (MY beside R0, pins
 facing a shared pin channel of about 10 um), four along the north edge and

@@ -132,6 +132,57 @@ dict for {net_name iterms} $roots {
   }
 }
 
+# far registers
+# The tree builder can hang a lone register, such as a port flop at the
+# south pins, straight on an upper tree net whose driver stands 60 um away.
+# At the end of that wire its clock pin saw 72 ps of slew at TT (run 009),
+# over the 60 ps limit. Such a register gets its own buffer beside it.
+set reach [ord::microns_to_dbu $::env(MFP_CLOCK_REACH_UM)]
+set far {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_box [$driver getBBox]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin])}]
+    if {$distance > $reach} {
+      lappend far [list $iterm $net $distance]
+    }
+  }
+}
+foreach entry $far {
+  lassign $entry iterm net distance
+  set inst [$iterm getInst]
+  set name "[string map {/ _ . _ \$ _} [$inst getName]]_clock_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MFP_EARLY_CLOCK_BUFFER)] $name]
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  set leaf [odb::dbNet_create $block "${name}_net"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  utl::info FLW 924 [format "post_cts: %s clocked through %s, %.1f um from %s" [$inst getName] $name \
+    [ord::dbu_to_microns $distance] [$net getName]]
+}
+
 global_connect
 
 # Port budgets count from the built tree's mean arrival, so the constraints

@@ -68,14 +68,17 @@ export PRE_CTS_TCL = $(MFP_FLOW)/pre_cts.tcl
 export MFP_EARLY_CLOCK_PINS = fakeram_256x64/clk
 export MFP_EARLY_CLOCK_LEVELS = 2
 export MFP_EARLY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export MFP_CLOCK_REACH_UM = 40
 # Leaf clusters of 30 um keep the routed leaf wires of the sparse gated
 # branches short enough for the 60 ps clock slew limit at TT.
 export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MFP_FLOW)/post_cts.tcl
 export MFP_SDC_FILE = $(SDC_FILE)
-# Hold inside the partition reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 12
+# Sign-off read hold 10 ps under the flow's margin of 12 (run 009), and hold
+# inside the partition reads a few ps worse again in flat timing. A margin of
+# 18 doubled the hold buffers to 8.8% of the cell area (run 011).
+export HOLD_SLACK_MARGIN = 15
 
 # route and final
 export PRE_FINAL_REPORT_TCL = $(MFP_FLOW)/final_rc.tcl

@@ -11,13 +11,28 @@ proc port_names {pattern} {
   return $names
 }
 
-# broadcast in from the west, pixels and credits out to the east
-set west [port_names {bc_data* bc_valid bc_cfg bc_sof bc_eol}]
-set east [concat [port_names {px_data* px_valid px_sof}] [port_names {cr_return bc_ready}]]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $west -group -order
-set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $east -group -order
+# broadcast in from the west, pixels, credits and ready out to the east
+# Each bus is spread at a fixed pitch over the lower part of its edge, so
+# that the top's wires reach it along 40 um of channel instead of at one
+# point. At the low end they face the top's south and centre channels,
+# which carry the buses of the partitions on the far side of the top.
+proc spread_pins {names x first_y pitch_tracks} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set pitch [expr {$pitch_tracks * $step}]
+  set track [expr {int(ceil(([ord::microns_to_dbu $first_y] - $origin) / double($step)))}]
+  set y [expr {$origin + $track * $step}]
+  foreach name $names {
+    place_pin -pin_name $name -layer M4 -location [list $x [ord::dbu_to_microns $y]] \
+      -pin_size {0.084 0.024} -force_to_die_boundary
+    incr y $pitch
+  }
+}
+
+set west [concat [port_names {bc_valid bc_cfg bc_sof bc_eol}] [lsort -dictionary [port_names {bc_data*}]]]
+set east [concat [port_names {bc_ready cr_return px_valid px_sof}] [lsort -dictionary [port_names {px_data*}]]]
+spread_pins $west 0 18 12
+spread_pins $east $die_width 18 24
 
 # Clock, reset and test pins sit between the two southern SRAM pairs, since
 # M5 over the SRAMs belongs to the power grid.

@@ -34,9 +34,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # floorplan
-export DIE_AREA = 0 0 445.5 297
-export CORE_AREA = 2.16 2.16 443.34 294.84
-export FOOTPRINT_TCL = $(MFP_FLOW)/mfp_top/pins.tcl
+export DIE_AREA = 0 0 460.5 307
+export CORE_AREA = 2.16 2.16 458.34 304.84
 export MACRO_PLACEMENT_TCL = $(MFP_FLOW)/mfp_top/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -52,9 +51,10 @@ export IO_PLACER_V = M5
 
 # placement
 # The west column holds ingress, depth-to-weight, broadcast, ring node and
-# commit logic, about 3,200 um2 in 25 x 283 um. At 0.55 it could not hold
-# them, and the placer spread the broadcast's skid buffer into the east
-# column, 320 um from its output registers.
+# commit logic, about 3,400 um2. In a column 25 um wide, global placement
+# at 0.70 with routability inflation (27%) diverged and left the broadcast
+# in the east column, 300 um from the west partitions; the column is now
+# 40 um wide.
 export PLACE_DENSITY = 0.70
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(MFP_FLOW)/repair_place.tcl
@@ -73,6 +73,7 @@ export PRE_CTS_TCL = $(MFP_FLOW)/mfp_top/pre_cts.tcl
 export MFP_EARLY_CLOCK_PINS = fakeregfile_64x64/wclk fakeregfile_64x64/rclk
 export MFP_EARLY_CLOCK_LEVELS = 1
 export MFP_EARLY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export MFP_CLOCK_REACH_UM = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MFP_FLOW)/mfp_top/post_cts.tcl
 export MFP_VIEWS
@@ -84,3 +85,9 @@ export HOLD_SLACK_MARGIN = 8
 
 # route and final
 export PRE_FINAL_REPORT_TCL = $(MFP_FLOW)/final_rc.tcl
+
+# reports
+# With the clock multiplexers on the tree, report_checks on the propagated
+# clocks did not end in 15 minutes at global route (run 011). Timing is read
+# with the project's own reports and by sign-off instead.
+export SKIP_REPORT_METRICS = 1

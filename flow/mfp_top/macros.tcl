@@ -53,7 +53,7 @@ foreach row [$block getRows] {
 }
 
 # partitions
-# A 2 x 2 grid in R0 with 12 um channels, east of the 25 um west column and
+# A 2 x 2 grid in R0 with 12 um channels, east of the 40 um west column and
 # 10.8 um above the core's south edge, where the south row's clock, reset,
 # scan, test and BIST pins are reached. Plane 0 is south-west, 1 north-west,
 # 2 south-east and 3 north-east.
@@ -67,7 +67,7 @@ set plane_height [ord::dbu_to_microns [$master getHeight]]
 # place_macro moves a block by up to one track to put its pins on track, so
 # the channels aim a little under the 12 um they may not exceed.
 set channel 11.9
-set west_column 25.0
+set west_column 40.0
 set left [snap [expr {$core_left + $west_column}] 0.054]
 set south_channel 10.8
 set bottom [snap [expr {$core_bottom + $south_channel}] 0.27]
@@ -80,20 +80,26 @@ foreach plane $planes position {{0 0} {0 1} {1 0} {1 1}} {
 set east_column [expr {[lindex $columns 1] + $plane_width}]
 
 # channels
-# The centre row channel carries the west partitions' pixel outputs east and
-# the broadcast to the north partitions, and the south channel the south
-# pins' nets. Soft blockages keep the placer's logic out of both, so that
-# only repeaters stand there; with logic in them, global routing overflowed
-# in the centre. The column channel stays open: the east partitions'
-# broadcast registers belong beside their west-edge pins.
+# The channels carry the buses between the columns and the partitions: the
+# broadcast to the east partitions, the west partitions' pixel outputs and
+# the south pins' nets. Soft blockages keep the placer's logic out of all
+# three, so that only repeaters and the clock muxes stand there. With the
+# column channel open, the placer filled it with broadcast, ring node and
+# commit logic, and global routing overflowed where it meets the row
+# channel (run 010).
 set grid_left [ord::microns_to_dbu [lindex $columns 0]]
 set grid_right [ord::microns_to_dbu $east_column]
 set row_gap_bottom [ord::microns_to_dbu [expr {[lindex $rows 0] + $plane_height}]]
 set row_gap_top [ord::microns_to_dbu [lindex $rows 1]]
+set column_gap_left [ord::microns_to_dbu [expr {[lindex $columns 0] + $plane_width}]]
+set column_gap_right [ord::microns_to_dbu [lindex $columns 1]]
 set grid_bottom [ord::microns_to_dbu [lindex $rows 0]]
+set grid_top [ord::microns_to_dbu [expr {[lindex $rows 1] + $plane_height}]]
 set core_floor [ord::microns_to_dbu $core_bottom]
 foreach box [list [list $grid_left $row_gap_bottom $grid_right $row_gap_top] \
-                  [list $grid_left $core_floor $grid_right $grid_bottom]] {
+                  [list $grid_left $core_floor $grid_right $grid_bottom] \
+                  [list $column_gap_left $grid_bottom $column_gap_right $row_gap_bottom] \
+                  [list $column_gap_left $row_gap_top $column_gap_right $grid_top]] {
   set blockage [odb::dbBlockage_create $block {*}$box]
   $blockage setSoft
 }
@@ -120,3 +126,7 @@ for {set row 0} {$row < 4} {incr row} {
     -location [list [expr {$pair_left + $file_width + $file_channel}] $y] -orientation R0
   incr index 2
 }
+
+# Pins come last: the clock and test pins face the column channel, which
+# exists only once the partitions are placed.
+source [file join [file dirname [info script]] pins.tcl]

@@ -21,7 +21,7 @@ set_io_pin_constraint -pin_names $video_out -region right:0-[expr {$die_height -
 # ring and reset under the ring node in the west column, clocks and test
 # controls at the south end of the centre channel, scan ports in the east
 # column.
-set west_column 27.0
+set west_column 42.0
 set south_west [[$block findInst u_plane0] getBBox]
 set south_east [[$block findInst u_plane2] getBBox]
 set centre [ord::dbu_to_microns [expr {([$south_west xMax] + [$south_east xMin]) / 2}]]

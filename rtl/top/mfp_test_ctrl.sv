@@ -15,6 +15,7 @@ module mfp_test_ctrl (
 
   output logic       core_reset_sync_n,
   output logic       core_reset_n,
+  output logic       sequencer_reset_n,
   output logic [3:0] plane_reset_n,
   output logic       ring_reset_sync_n,
   output logic       ring_reset_n,
@@ -105,9 +106,24 @@ module mfp_test_ctrl (
     .sync_out (core_reset_sync_n)
   );
 
+  // One register for each group of loads: the west column, the sequencer
+  // and each partition. Synthesis merged the equal registers into one flop,
+  // whose reset tree spanned the die, so each is kept.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     core_reset_n <= core_reset_sync_n;
-    plane_reset_n <= {4{core_reset_sync_n}};
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    sequencer_reset_n <= core_reset_sync_n;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : plane_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      plane_reset_n[p] <= core_reset_sync_n;
+    end
   end
 
   // ring reset

@@ -39,6 +39,7 @@ module mfp_top (
   logic [3:0]          plane_clk;
   logic                core_reset_sync_n;
   logic                core_reset_n;
+  logic                sequencer_reset_n;
   logic [3:0]          plane_reset_n;
   logic                ring_reset_sync_n;
   logic                ring_reset_n;
@@ -111,6 +112,7 @@ module mfp_top (
     .plane_clk         (plane_clk),
     .core_reset_sync_n (core_reset_sync_n),
     .core_reset_n      (core_reset_n),
+    .sequencer_reset_n (sequencer_reset_n),
     .plane_reset_n     (plane_reset_n),
     .ring_reset_sync_n (ring_reset_sync_n),
     .ring_reset_n      (ring_reset_n),
@@ -226,7 +228,7 @@ module mfp_top (
   mfp_sequencer u_sequencer (
     .clk                (core_clk),
     .reset_sync_n       (core_reset_sync_n),
-    .reset_n            (core_reset_n),
+    .reset_n            (sequencer_reset_n),
     .test_mode          (test_mode),
     .bist_mode          (bist_mode),
     .px_data            (px_data),
@@ -249,7 +251,7 @@ module mfp_top (
 
   mfp_rf_bist u_rf_bist (
     .clk           (core_clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (sequencer_reset_n),
     .start         (bist_run),
     .read_enable   (bist_read_enable),
     .read_address  (bist_read_address),
