@@ -214,10 +214,13 @@ flush bench.
    * - S8
      - The registered copies of the core reset are equal, and synthesis
        merged them into one flop beside partition 0's reset pin. Its tree
-       reached the west column and the register file gates late, and 834
-       endpoints missed setup by up to 240 ps after the clock tree.
+       reached the west column and the commit logic's clock gates late, and
+       834 endpoints missed setup by up to 240 ps after the clock tree.
      - serious
-     - One kept register for the west column, one for the sequencer and one
-       for each partition.
-     - setup at the top's clock tree and sign-off timing
+     - One kept register for each unit that the reset reaches (ingress,
+       depth-to-weight, broadcast, commit logic, test control, sequencer
+       with its BIST) and for each partition. A first step with one copy for
+       the whole west column still missed by 182 ps at global route.
+     - setup at the top's global route (+2.5 ps after repair, run 011) and
+       sign-off timing
 

@@ -203,11 +203,12 @@ the reset distribution register and the longest handshake that each reset
 must clear. The behaviour of each reset alone is given in the interface
 specification.
 
-The synchronized core reset is registered once more for each group of its
-loads: the west column, the sequencer with its register-file BIST, and each
-partition. The six registers are equal, and each is marked to be kept, so
-that synthesis does not merge them into one flop whose reset tree spans the
-die (design review S8).
+The synchronized core reset is registered once more for each unit that it
+reaches (ingress, depth-to-weight, broadcast, commit logic, test control, and
+the sequencer with its register-file BIST) and for each partition. The ten
+registers are equal, and each is marked to be kept, so that synthesis does
+not merge them into one flop whose reset tree spans the die (design review
+S8).
 
 Scan and BIST
 -------------

@@ -14,7 +14,10 @@ module mfp_test_ctrl (
   output logic [3:0] plane_clk,
 
   output logic       core_reset_sync_n,
-  output logic       core_reset_n,
+  output logic       ingress_reset_n,
+  output logic       weight_reset_n,
+  output logic       broadcast_reset_n,
+  output logic       commit_reset_n,
   output logic       sequencer_reset_n,
   output logic [3:0] plane_reset_n,
   output logic       ring_reset_sync_n,
@@ -30,6 +33,7 @@ module mfp_test_ctrl (
   output logic       bist_fail
 );
 
+  logic       core_reset_n;
   logic       johnson_q0;
   logic       johnson_q1;
   logic [3:0] shift_clk;
@@ -106,12 +110,32 @@ module mfp_test_ctrl (
     .sync_out (core_reset_sync_n)
   );
 
-  // One register for each group of loads: the west column, the sequencer
-  // and each partition. Synthesis merged the equal registers into one flop,
-  // whose reset tree spanned the die, so each is kept.
+  // One register for each unit and partition that the reset reaches. The
+  // registers are equal, and synthesis merged them into one flop whose reset
+  // tree spanned the die, so each is kept.
   (* keep *)
   always_ff @(posedge core_clk) begin
     core_reset_n <= core_reset_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    ingress_reset_n <= core_reset_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    weight_reset_n <= core_reset_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    broadcast_reset_n <= core_reset_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    commit_reset_n <= core_reset_sync_n;
   end
 
   (* keep *)

@@ -38,7 +38,10 @@ module mfp_top (
   logic                ring_clock;
   logic [3:0]          plane_clk;
   logic                core_reset_sync_n;
-  logic                core_reset_n;
+  logic                ingress_reset_n;
+  logic                weight_reset_n;
+  logic                broadcast_reset_n;
+  logic                commit_reset_n;
   logic                sequencer_reset_n;
   logic [3:0]          plane_reset_n;
   logic                ring_reset_sync_n;
@@ -111,7 +114,10 @@ module mfp_top (
     .ring_clock        (ring_clock),
     .plane_clk         (plane_clk),
     .core_reset_sync_n (core_reset_sync_n),
-    .core_reset_n      (core_reset_n),
+    .ingress_reset_n   (ingress_reset_n),
+    .weight_reset_n    (weight_reset_n),
+    .broadcast_reset_n (broadcast_reset_n),
+    .commit_reset_n    (commit_reset_n),
     .sequencer_reset_n (sequencer_reset_n),
     .plane_reset_n     (plane_reset_n),
     .ring_reset_sync_n (ring_reset_sync_n),
@@ -147,7 +153,7 @@ module mfp_top (
 
   mfp_config_sync u_config_sync (
     .clk             (core_clk),
-    .reset_n         (core_reset_n),
+    .reset_n         (commit_reset_n),
     .ring_reset_seen (ring_reset_seen),
     .scan_en         (scan_en),
     .request         (request),
@@ -170,7 +176,7 @@ module mfp_top (
   mfp_ingress u_ingress (
     .clk           (core_clk),
     .reset_sync_n  (core_reset_sync_n),
-    .reset_n       (core_reset_n),
+    .reset_n       (ingress_reset_n),
     .bist_mode     (bist_mode),
     .s_axis_tdata  (s_axis_tdata[91:0]),
     .s_axis_tvalid (s_axis_tvalid),
@@ -189,7 +195,7 @@ module mfp_top (
 
   mfp_depth_weight u_depth_weight (
     .clk              (core_clk),
-    .reset_n          (core_reset_n),
+    .reset_n          (weight_reset_n),
     .depth            (active_depth),
     .recip            (active_recip),
     .beat_valid       (beat_valid),
@@ -206,7 +212,7 @@ module mfp_top (
 
   mfp_broadcast u_broadcast (
     .clk              (core_clk),
-    .reset_n          (core_reset_n),
+    .reset_n          (broadcast_reset_n),
     .weighted_valid   (weighted_valid),
     .weighted_sof     (weighted_sof),
     .weighted_eol     (weighted_eol),
