@@ -56,7 +56,7 @@ ROUTE_INPUTS :=
 FINAL_INPUTS := $(addprefix $(MFP_ROOT)/flow/,final_rc.tcl)
 
 .PHONY: plane-synth plane-floorplan plane-place plane-gp plane-cts plane-route plane-final \
-  plane-chains plane-shares plane-picture plane-views plane-report plane-checks plane-check-floorplan plane-early \
+  plane-chains plane-shares plane-picture top-picture plane-views plane-report plane-checks plane-check-floorplan plane-early \
   top-synth top-floorplan top-place top-cts top-route top-final top-chains top-shares top-stagger top-report \
   top-check-floorplan top-early check-floorplan-cases flow-ci
 
@@ -102,6 +102,11 @@ plane-shares:
 plane-picture:
 	taskset -c $(PLANE_CPUS) klayout -zz -r $(MFP_ROOT)/scripts/layout_picture.py \
 	  -rd def=$(PLANE_FINAL)/6_final.def -rd png=$(MFP_ROOT)/runs/plane-6_final.png -rd width=700
+
+top-picture:
+	taskset -c $(TOP_CPUS) klayout -zz -r $(MFP_ROOT)/scripts/layout_picture.py \
+	  -rd def=$(TOP_FINAL)/6_final.def -rd png=$(MFP_ROOT)/runs/top-6_final.png -rd width=800 \
+	  -rd lefs=$(VIEWS)/mfp_plane.lef
 
 # Views of the partition for the top, one corner a session, from the routed
 # database after its ECO. CI writes them from the clock tree database instead

@@ -19,7 +19,10 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib $(MFP_VIEWS
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib $(MFP_VIEWS)/mfp_plane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib $(MFP_VIEWS)/mfp_plane_fast.lib
-export GDS_ALLOW_EMPTY = fakeregfile.* mfp_plane
+# The partition's layout comes from its own flow; the register files and
+# the partition's SRAMs ship without one.
+export ADDITIONAL_GDS = $(MFP_ROOT)/build/flow/results/asap7/mfp_plane/eco/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis
 # mfp_plane takes its ports from its Liberty view and stays a black box.
