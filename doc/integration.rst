@@ -15,9 +15,11 @@ a driving cell) and the SDC of each corner, with the partition's mean clock
 insertion delay at each corner beside them (``mfp_plane_CORNER.insertion``,
 in ps), which the top's clock balancing reads. They come from the partition's
 routed database after its timing ECO; its GDS, netlist and SPEF are in
-``build/flow/results/asap7/mfp_plane/eco/``. The top's views (GDS with the four partitions
-merged, LEF, Liberty, netlist, SPEF and SDC by mode) are not built yet,
-because the top is not routed.
+``build/flow/results/asap7/mfp_plane/eco/``. The top's GDS, with the
+partition's layout merged, its netlist, SPEF and SDC are in
+``build/flow/results/asap7/mfp_top/eco/`` after ``make -f flow/flow.mk
+top-eco``. The top is not signed off (run 011), and no LEF or Liberty view of
+the top is written yet.
 
 Placement in the chip
 ---------------------

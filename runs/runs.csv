@@ -25,3 +25,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 010,mfp_top,3_place,-120.6,-1683.8,,,,,,density 0.70; logic kept out of the row and south channels
 010,mfp_top,4_cts,,,,,,4785,,1908 hold buffers (2.91%); shift stagger within tolerance at SS and FF
 010,mfp_top,5_1_grt,,,,2215,,,,overflow at the channel crossing after 25 extra iterations; stopped; not routed
+011,mfp_plane,6_final,0.8,0,11.3,0,1,4535,54.0,sign-off after the ECO; spread bus pins; hold margin 15 ps; 4302 hold buffers (6.91%); SLVT 15.59%; 9 FF slew pins
+011,mfp_top,3_place,-302.0,,,,,,,25 um west column with every channel blocked; global placement diverged; broadcast in the east column
+011,mfp_top,4_cts,-240.8,,,,,,,40 um west column; one merged core reset register; 834 of 1056 misses from it
+011,mfp_top,5_1_grt,-182.6,-102885.1,,0,,,,one reset copy for the west column; before repair; 800 of 962 misses from it
+011,mfp_top,5_1_grt,2.5,0,8.0,0,,,,one reset copy a unit; -47.6 ps before repair
+011,mfp_top,6_final,10.9,0,-321.3,0,5,4697,,sign-off; hold -21.9 ps in func (FF) and -321.3 ps in shift (SS); IR 4.45%; 1617 hold buffers (2.55%)

@@ -1,4 +1,4 @@
-include = ["signoff/mfp_top.limits.toml", "signoff/mfp_top$variant.power.toml"]
+include = ["signoff/mfp_top.limits.toml", "signoff/mfp_top$variant.power.toml", "signoff/mfp_top.bumps.toml"]
 name = "mfp_top$variant"
 design = "design.json"
 
@@ -29,9 +29,13 @@ name = "bist"
 sdc = ["constraints/mfp_top.sdc"]
 
 # The partition's own run of the same variant gives its power and its
-# verdict for the levels check.
+# verdict for the levels check. Netlist runs simulate its final netlist,
+# whose scan flops shift with the top's; its RTL has no scan, and in the
+# shift workload its credit counter took the shifted credits and overflowed
+# (run 011).
 [[macro]]
 name = "mfp_plane"
+model = ["build/flow/results/asap7/mfp_plane/eco/6_final.v"]
 lef = "build/flow/views/mfp_plane.lef"
 gds = "build/flow/results/asap7/mfp_plane/eco/6_final.gds"
 report = "build/pd/signoff/mfp_plane$variant/report.json"
@@ -77,10 +81,38 @@ from = ["u_config_sync.acknowledge"]
 to = ["u_ring_node.u_acknowledge_sync.stage1"]
 reason = "commit acknowledge, four-phase handshake from clk to ring_clk"
 
+# Two top chains end on ring node flops. Outside the scan modes nothing
+# samples scan_out.
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.plane*", "u_ring_node.recip*"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "scan outputs, read by the tester only in the scan modes"
+
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.bands", "u_ring_node.height", "u_ring_node.depth*", "u_ring_node.recip*", "u_ring_node.plane*"]
+from = ["u_ring_node.shadow_bands", "u_ring_node.shadow_height", "u_ring_node.depth*", "u_ring_node.recip*", "u_ring_node.plane*"]
 reason = "shadow set, frozen from commit to acknowledge and copied only while the synchronized request is high"
+
+# Outside the scan modes scan_en is held low, and no partition scan flop
+# takes what its scan_in carries.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_plane*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan inputs, read by the partitions' scan flops only in the scan modes"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[30]", "m_axis_tdata[31]", "m_axis_tdata[62]", "m_axis_tdata[63]", "m_axis_tdata[94]", "m_axis_tdata[95]", "m_axis_tdata[126]", "m_axis_tdata[127]"]
+reason = "the upper two bits of each 32-bit pixel lane are zero (interface specification, Pixel formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[92]", "s_axis_tdata[93]", "s_axis_tdata[94]", "s_axis_tdata[95]", "s_axis_tlast"]
+reason = "s_axis_tdata[95:92] are zero, and rows are counted in beats, so s_axis_tlast is not used (interface specification, Pixel formats and Frame geometry)"
 
 # test_clk also runs in the functional modes, where it only holds the
 # Johnson counter clear.

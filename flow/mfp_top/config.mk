@@ -38,7 +38,7 @@ export SYNTH_ARGS = -noabc
 
 # floorplan
 export DIE_AREA = 0 0 460.5 307
-export CORE_AREA = 2.16 2.16 458.34 304.84
+export CORE_AREA = 2.16 2.16 458.298 304.83
 export MACRO_PLACEMENT_TCL = $(MFP_FLOW)/mfp_top/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

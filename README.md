@@ -8,16 +8,16 @@ filters bilinearly and sends the four images out on one time-multiplexed
 AXI4-Stream. It is one top level, `mfp_top`, holding four copies of one
 hardened partition, `mfp_plane`, with 40 SRAM macros in all.
 
-![mfp_plane routed after its ECO, run 009](runs/plane-6_final.png)
+![mfp_top routed with its four partitions, run 011](runs/top-6_final.png)
 
-The design is **not signed off**. The partition is routed to GDS and passes
-every sign-off check but one (run 009): `signoff run` gives SIGNOFF OPEN for
-both its functional and its shift variant (27 and 26 checks passed), with the clock slew of one port
-flop (72.2 ps against 60 ps at TT) on the pending list. The top is placed and
-has a clock tree, but its global routing overflowed at the east edge of
-partition 0 and the channel crossing (run 010), so it has no route, no GDS and
-no sign-off run; its clock tree database is in `runs/top-4_cts.png`. The open
-items are in `signoff/pending` and under Status.
+The design is **not signed off**. Both levels are routed to GDS and have had
+a full `signoff run` in both variants (run 011). The partition gives SIGNOFF
+OPEN (25 checks passed) with one M3 routing marker and nine FF slew pins on
+the pending list. The top gives SIGNOFF FAIL: IR drop (4.45% against 2.0%),
+hold in the scan modes and at the partitions' pixel outputs, slew on the
+broadcast nets, port skew of the BIST status flops, one routing spot and
+the unbounded clk to ring_clk scan hops in the functional modes remain, each
+in `signoff/pending` with its figure. RTL freeze is not declared.
 
 ## Targets and results
 
@@ -27,44 +27,57 @@ command recorded.
 
 | Target | Required | Measured | From |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +15.6 ps (SS), hold +1.6 ps (FF), final layout | run 009 |
-| core clock, top | 1.0 GHz | placed setup WNS -120.6 ps on 57 broadcast paths; not routed (**open**) | run 010 |
+| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +0.8 ps (SS), hold +11.3 ps (FF) | run 011 |
+| core clock, top | 1.0 GHz | sign-off setup +10.9 ps; hold -21.9 ps (FF, func) and -321 ps (SS, shift) (**open**) | run 011 |
 | band row, four planes | at most 96 cycles | 96.00 | bench, test=workload |
 | band fill | at most 10,000 cycles | 1 | bench, test=workload |
-| cells, partition | about 27,000 | 27,773 at synthesis, 30,270 placed | run 009 |
-| cells, top | about 18,000 | 29,505 with its 12 macros at first synthesis (64% over the estimate, within the size limit) | run 001 |
-| macros placed | 40 | 32 SRAMs and 8 register files | runs 009, 010 |
-| partition utilization | 54% | 53.3% in the final layout | run 009 |
-| top channels | at most 12 um | within 12 um (floorplan check at placement) | run 010 |
-| SLVT cells | at most 32% | 16.56% (partition, final), 0% (top, placed) | runs 009, 010 |
-| hold buffers | under 8% of cell area | 4.11% (partition, final); 2.91% (top, clock tree database) | runs 009, 010 |
-| scan chains | 10 a partition, 6 top, balanced within 2% | partition 10 of 411 and 412 flops, flushed on the final netlist; top 6 at placement | runs 009, 010 |
-| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1132.3 to 1339.7 ps (SS), 1191.4 to 1291.7 ps (FF) at the partition clock pins of the top's clock tree database; not on a routed top | run 010 |
-| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.255% at 25.3 mW; top not run (**open**) | run 009 |
-| static IR drop, shift | as functional | partition 0.088% at 6.5 mW; top not run (**open**) | run 009 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (clock slew of one pin); top not run | run 009 |
+| cells, partition | about 27,000 | 27,773 at synthesis, 32,105 in the final layout | run 011 |
+| cells, top | about 18,000 | 29,528 at synthesis, 31,929 in the final layout (64% over the estimate, within the size limit) | run 011 |
+| macros placed | 40 | 32 SRAMs and 8 register files | run 011 |
+| partition utilization | 54% | 54.0% in the final layout | run 011 |
+| top channels | at most 12 um | within 12 um (floorplan check on the final top) | run 011 |
+| SLVT cells | at most 32% | 15.59% (partition), 0% (top) | run 011 |
+| hold buffers | under 8% of cell area | 6.91% (partition), 2.55% (top), final layouts | run 011 |
+| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 011 |
+| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1222.1 to 1286.5 ps (SS), 1241.1 to 1269.6 ps (FF), routed top | run 011 |
+| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.217% at 25.2 mW; top 4.45% at 121.2 mW (**open**) | run 011 |
+| static IR drop, shift | as functional | partition 0.073% at 6.6 mW; top 1.17% at 33.7 mW (partial run, see run 011) | run 011 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN; top SIGNOFF FAIL | run 011 |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model, the RTL of both
-levels, the self-checking bench (twelve runs, all passing on the RTL and, at
-the partition, on its netlists), coverage (partition 100% of lines, 99.4% of
-branches) and mutants (partition 27 of 30, top 29 of 30), the four-state reset
-simulation, the partition's layout and sign-off but for one clock pin, the
-shift-workload variants of both sign-off configurations, a timing ECO stage
-on the routed database, the scan flush simulation and the flat timing check
-(both run on the partition; the top has no final netlist yet).
+levels, the self-checking bench (twelve runs, all passing on the RTL and on
+the netlists but for one top run below), coverage and mutants, the
+four-state reset simulation, both layouts to GDS with a timing ECO stage,
+the shift-workload variants of both sign-off configurations, the bump feed
+points of the top (`signoff/mfp_top.bumps.toml`), the scan flush through all
+46 chains of the final netlists, the shift stagger, channel, utilization,
+SLVT and hold-buffer targets on the final layouts.
+
+Run 011 ran `signoff run` in full on both levels and both variants. After
+it, the top's configuration gained [[allow]] entries for the zero pixel bits
+and the unused s_axis_tlast, corrected [[crossing]] names, entries for the
+scan ports outside the scan modes, and the partition's final netlist as its
+simulation model. Those checks (structure, crossings, and gatesim, power and
+IR of the shift variant) were run again alone and pass, but for the
+shift-workload run on the final netlist. The core area in the top's
+configuration now states the site-snapped figures that the floorplan check
+compares.
 
 Open, each in `signoff/pending` with its figure:
 
-- the partition's clock slew at one port flop, `bist_mode_in`, which sits at
-  the south pins at the end of a long leaf wire;
-- the top's global routing, which overflowed where partition 0's east-edge
-  pins are grouped and where the two channels cross, and everything after it:
-  route, GDS, bump sources, its sign-off runs in both variants, the shift
-  stagger and hold-buffer share on the final top, flat timing and the top's
-  scan flush;
-- RTL freeze, which waits for the top's route.
+- partition: one M3 routing marker, nine strip-write pins over the FF slew
+  limit;
+- top: IR drop of 4.45% against 2.0% (the M8 and M9 straps are 1.6 um wide),
+  hold in the scan modes (-321 ps) and at the partitions' pixel outputs
+  (-21.9 ps at FF), slew on the broadcast nets after routing, port skew of the
+  BIST status flops, one M5 spot in the sequencer, unbounded clk to ring_clk
+  scan hops in the functional constraints, the shift workload on the final
+  netlist;
+- flat timing (`make flat-timing`): hold inside three partitions 0.4 to
+  1.5 ps short at FF, boundary hold and R18's 50 ps boundary setup margin;
+- RTL freeze.
 
 Known weaknesses: partition mutants that survive because the behaviour they
 change is not visible at the ports as the specification stands (an SRAM
@@ -73,10 +86,11 @@ read's reset), top survivors in the BIST drain; raising test_mode gives the
 flops of partitions 2 and 3 one clock edge, since the cleared counter holds
 their shift clocks high (harmless for shift, to be known for ATPG set-up);
 the scan flush is a zero-delay connectivity and phase check, not a timing
-check; the top's broadcast path from the skid buffer to the west bc_data
-registers misses setup at placement; `make lint` stops on nine PROCASSINIT
-warnings, one for the assertion enable flag in each module that has
-assertions.
+check; the flow repairs slew and hold against the functional clocks at the
+slow corner only, which leaves the FF slew and scan-mode hold misses above;
+the partition's credit assertion fires when its RTL stands in for its
+netlist during a scan shift; `make lint` stops on nine PROCASSINIT warnings,
+one for the assertion enable flag in each module that has assertions.
 
 ## Layout of the repository
 
