@@ -119,13 +119,16 @@ routing, drc                     one M5 spot in the sequencer
 constrained                      clk to ring_clk scan hops unbounded in func
 structure, crossings             configuration entries missing (fixed after
                                  the run, passes alone)
-gatesim                          shift workload on the final netlist
+gatesim, power, ir (shift)       shift workload on the final netlist
 levels                           open, since the partition is OPEN
 ===============================  ==========================================
 
-With the partition's final netlist as its simulation model the shift
-variant's power and drop ran: 33.7 mW and 1.17% (passes). The shift workload
-on the final netlist still fails its capture check::
+The shift workload on the final netlist stops on the partition's credit
+assertion, since netlist runs simulate the partition by its RTL, which has
+no scan; the shift variant's power and drop are therefore not computed. In a
+side run with the partition's final netlist as its simulation model, power
+and drop ran (33.7 mW, 1.17%, within 2.0%), and the workload failed its
+capture check instead::
 
     BENCH FAIL at 21403.995 ns (clk cycle 3448, ring cycle 345): capture mode: m_axis beat 0 has tdest 3 tlast 0, expected 0 0
 

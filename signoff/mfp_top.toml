@@ -29,13 +29,9 @@ name = "bist"
 sdc = ["constraints/mfp_top.sdc"]
 
 # The partition's own run of the same variant gives its power and its
-# verdict for the levels check. Netlist runs simulate its final netlist,
-# whose scan flops shift with the top's; its RTL has no scan, and in the
-# shift workload its credit counter took the shifted credits and overflowed
-# (run 011).
+# verdict for the levels check.
 [[macro]]
 name = "mfp_plane"
-model = ["build/flow/results/asap7/mfp_plane/eco/6_final.v"]
 lef = "build/flow/views/mfp_plane.lef"
 gds = "build/flow/results/asap7/mfp_plane/eco/6_final.gds"
 report = "build/pd/signoff/mfp_plane$variant/report.json"

@@ -41,7 +41,7 @@ command recorded.
 | scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 011 |
 | shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1222.1 to 1286.5 ps (SS), 1241.1 to 1269.6 ps (FF), routed top | run 011 |
 | static IR drop, functional | 0.4% partition, 2.0% top | partition 0.217% at 25.2 mW; top 4.45% at 121.2 mW (**open**) | run 011 |
-| static IR drop, shift | as functional | partition 0.073% at 6.6 mW; top 1.17% at 33.7 mW (partial run, see run 011) | run 011 |
+| static IR drop, shift | as functional | partition 0.073% at 6.6 mW; top not computed by sign-off (the shift workload stops on the final netlist); 1.17% at 33.7 mW in a side run (**open**) | run 011 |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN; top SIGNOFF FAIL | run 011 |
 
 ## Status
@@ -58,10 +58,11 @@ SLVT and hold-buffer targets on the final layouts.
 Run 011 ran `signoff run` in full on both levels and both variants. After
 it, the top's configuration gained [[allow]] entries for the zero pixel bits
 and the unused s_axis_tlast, corrected [[crossing]] names, entries for the
-scan ports outside the scan modes, and the partition's final netlist as its
-simulation model. Those checks (structure, crossings, and gatesim, power and
-IR of the shift variant) were run again alone and pass, but for the
-shift-workload run on the final netlist. The core area in the top's
+scan ports outside the scan modes. Those two checks (structure, crossings)
+were run again alone and pass. A side run of the shift variant with the
+partition's final netlist as its simulation model gave the shift power and
+drop (33.7 mW, 1.17%); the model is not kept, because it would replace the
+partition's RTL in the bench, coverage and mutants too. The core area in the top's
 configuration now states the site-snapped figures that the floorplan check
 compares.
 
@@ -74,7 +75,7 @@ Open, each in `signoff/pending` with its figure:
   (-21.9 ps at FF), slew on the broadcast nets after routing, port skew of the
   BIST status flops, one M5 spot in the sequencer, unbounded clk to ring_clk
   scan hops in the functional constraints, the shift workload on the final
-  netlist;
+  netlist and with it the shift variant's power and drop;
 - flat timing (`make flat-timing`): hold inside three partitions 0.4 to
   1.5 ps short at FF, boundary hold and R18's 50 ps boundary setup margin;
 - RTL freeze.
