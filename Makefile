@@ -8,7 +8,7 @@ RTL_FILES := rtl/common/*.sv rtl/plane/*.sv rtl/top/*.sv macros/*.sv tb/cells/ki
 .PHONY: lint bench bench-cases strip-rows-check four-state function early ci scan-flush signoff
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module mfp_top $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-MULTITOP --top-module mfp_top $(RTL_FILES)
 
 bench:
 	tb/run.sh

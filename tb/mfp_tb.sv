@@ -2107,7 +2107,9 @@ module mfp_tb;
     end
     if (capture_edge > 8 && m_axis_tvalid && capture_core_release < 0) fail("capture mode: m_axis_tvalid high in core reset");
     if (s_axis_tvalid && s_axis_tready) capture_in_index++;
-    if (m_axis_tvalid && m_axis_tready) begin
+
+    // the first edges of a reset still show the state that the shift left
+    if (capture_edge > 8 && m_axis_tvalid && m_axis_tready) begin
       if (capture_frame == null || capture_out_index >= output_beats(reset_config())) begin
         fail("capture mode: m_axis beat with no frame in progress");
       end else begin

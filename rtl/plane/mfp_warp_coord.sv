@@ -578,11 +578,15 @@ module mfp_warp_coord #(
     window_row_count[1] <= row_count + {{2{row_offset[5]}}, row_offset} + {7'b0, row_step};
   end
 
-  // assertions start at the first reset, because the state before it is random
+  // Assertions start at the first reset, because the state before it is
+  // random. A scan shift loads random state too, so they stop with scan_en
+  // and start again at the next reset.
   logic assertions_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (scan_en) begin
+      assertions_on <= 1'b0;
+    end else if (reset) begin
       assertions_on <= 1'b1;
     end
   end
