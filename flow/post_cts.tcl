@@ -183,6 +183,33 @@ foreach entry $far {
     [ord::dbu_to_microns $distance] [$net getName]]
 }
 
+# clock root
+# The tree's first branches leave the clock port itself, so the slew that
+# the top's tree brings to the port reaches each branch differently. Hold
+# inside a partition read 13 ps worse in flat timing than alone (run 011).
+# One buffer beside the port drives every branch.
+if {[info exists ::env(MFP_CLOCK_ROOT_BUFFER)]} {
+  set port [$block findBTerm clk]
+  set port_net [$port getNet]
+  set root_net [odb::dbNet_create $block clk_root]
+  $root_net setSigType CLOCK
+  if {[$port_net getNonDefaultRule] ne "NULL"} {
+    $root_net setNonDefaultRule [$port_net getNonDefaultRule]
+  }
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MFP_CLOCK_ROOT_BUFFER)] clk_root_buffer]
+  set port_box [$port getBBox]
+  $root setLocation [$port_box xMin] [expr {max([$port_box yMin], [ord::microns_to_dbu 2.16])}]
+  $root setPlacementStatus PLACED
+  set loads [llength [$root_net getITerms]]
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  utl::info FLW 925 "post_cts: clk_root_buffer drives the $loads loads of the clock port"
+}
+
 global_connect
 
 # Port budgets count from the built tree's mean arrival, so the constraints

@@ -55,6 +55,10 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(MFP_FLOW)/repair_place.tcl
+# The flow repairs slew at the slow corner, where the limit is also 320 ps,
+# but the fast corner's pin capacitances are larger: a BUFx10 with 40 loads
+# read 314 ps at SS and 328 ps at FF (run 011). Repair aims 15% under.
+export SLEW_MARGIN = 15
 
 # scan chains, stitched after global placement
 export POST_GLOBAL_PLACE_TCL = $(MFP_FLOW)/scan_stitch.tcl
@@ -69,6 +73,7 @@ export MFP_EARLY_CLOCK_PINS = fakeram_256x64/clk
 export MFP_EARLY_CLOCK_LEVELS = 2
 export MFP_EARLY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export MFP_CLOCK_REACH_UM = 40
+export MFP_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 # Leaf clusters of 30 um keep the routed leaf wires of the sparse gated
 # branches short enough for the 60 ps clock slew limit at TT.
 export CTS_CLUSTER_DIAMETER = 30
