@@ -10,10 +10,9 @@ hardened partition, `mfp_plane`, with 40 SRAM macros in all.
 
 ![mfp_top routed with its four partitions, run 011](runs/top-6_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had
-a full `signoff run` in both variants (run 011). The partition gives SIGNOFF
-OPEN (25 checks passed) with one M3 routing marker and nine FF slew pins on
-the pending list. The top gives SIGNOFF FAIL: IR drop (4.45% against 2.0%),
+The design is **not signed off**. The partition gives SIGNOFF PASS in both
+variants (run 012, 27 checks passed). The top was last signed off in run 011
+and gives SIGNOFF FAIL: IR drop (4.45% against 2.0%),
 hold in the scan modes and at the partitions' pixel outputs, slew on the
 broadcast nets, port skew of the BIST status flops, one routing spot and
 the unbounded clk to ring_clk scan hops in the functional modes remain, each
@@ -27,22 +26,22 @@ command recorded.
 
 | Target | Required | Measured | From |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +0.8 ps (SS), hold +11.3 ps (FF) | run 011 |
+| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +16.0 ps (SS), hold +8.9 ps (FF) | run 012 |
 | core clock, top | 1.0 GHz | sign-off setup +10.9 ps; hold -21.9 ps (FF, func) and -321 ps (SS, shift) (**open**) | run 011 |
 | band row, four planes | at most 96 cycles | 96.00 | bench, test=workload |
 | band fill | at most 10,000 cycles | 1 | bench, test=workload |
-| cells, partition | about 27,000 | 27,773 at synthesis, 32,105 in the final layout | run 011 |
+| cells, partition | about 27,000 | 27,769 at synthesis | run 012 |
 | cells, top | about 18,000 | 29,528 at synthesis, 31,929 in the final layout (64% over the estimate, within the size limit) | run 011 |
 | macros placed | 40 | 32 SRAMs and 8 register files | run 011 |
-| partition utilization | 54% | 54.0% in the final layout | run 011 |
+| partition utilization | 54% | 53.8% in the final layout | run 012 |
 | top channels | at most 12 um | within 12 um (floorplan check on the final top) | run 011 |
-| SLVT cells | at most 32% | 15.59% (partition), 0% (top) | run 011 |
-| hold buffers | under 8% of cell area | 6.91% (partition), 2.55% (top), final layouts | run 011 |
+| SLVT cells | at most 32% | 15.09% (partition, run 012), 0% (top, run 011) | runs 011, 012 |
+| hold buffers | under 8% of cell area | 5.88% (partition, run 012), 2.55% (top, run 011), final layouts | runs 011, 012 |
 | scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 011 |
 | shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1222.1 to 1286.5 ps (SS), 1241.1 to 1269.6 ps (FF), routed top | run 011 |
-| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.217% at 25.2 mW; top 4.45% at 121.2 mW (**open**) | run 011 |
-| static IR drop, shift | as functional | partition 0.073% at 6.6 mW; top not computed by sign-off (the shift workload stops on the final netlist); 1.17% at 33.7 mW in a side run (**open**) | run 011 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN; top SIGNOFF FAIL | run 011 |
+| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.254% at 25.2 mW (run 012); top 4.45% at 121.2 mW (run 011, **open**) | runs 011, 012 |
+| static IR drop, shift | as functional | partition 0.062% at 6.5 mW (run 012); top not computed by sign-off (the shift workload stops on the final netlist); 1.17% at 33.7 mW in a side run (**open**) | run 011 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (run 012); top SIGNOFF FAIL (run 011) | runs 011, 012 |
 
 ## Status
 
@@ -68,8 +67,6 @@ compares.
 
 Open, each in `signoff/pending` with its figure:
 
-- partition: one M3 routing marker, nine strip-write pins over the FF slew
-  limit;
 - top: IR drop of 4.45% against 2.0% (the M8 and M9 straps are 1.6 um wide),
   hold in the scan modes (-321 ps) and at the partitions' pixel outputs
   (-21.9 ps at FF), slew on the broadcast nets after routing, port skew of the
