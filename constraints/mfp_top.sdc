@@ -164,9 +164,18 @@ if {$mode eq "flow"} {
 # scan ports
 # Chains 0 to 5 are the top's and shift on phase 0, chains 6+10p to 15+10p
 # belong to partition p and shift on its phase.
+# Phases 1 to 3 clock no register of the top, so their ports count from
+# the partition's clock pin. The partition's insertion delay then stays in
+# the hold check at its first scan flop, as on the chip, where the tester
+# cannot see the partition's tree. The flow takes the same reference.
 set scan_outside [dict create]
 foreach phase {0 1 2 3} {
-  dict set scan_outside $phase [expr {$scan_mode ? [at_mean_arrival shift_clk$phase] : $core_outside}]
+  if {$phase == 0} {
+    dict set scan_outside $phase [expr {$scan_mode ? [at_mean_arrival shift_clk0] : $core_outside}]
+  } else {
+    set clock [expr {$scan_mode ? "shift_clk$phase" : $core_clock}]
+    dict set scan_outside $phase [list -clock $clock -reference_pin [get_pins u_plane$phase/clk]]
+  }
 }
 # The flow times them at the clock edge, like the static test controls,
 # because it shifts at 1 GHz in place of 200 MHz.
@@ -179,6 +188,18 @@ for {set chain 0} {$chain < 46} {incr chain} {
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 if {$mode in {func bist}} {
+  # Scan hops between clk and ring_clk flops: scan_en is held low, so no
+  # scan flop takes what its SI pin carries. They keep the crossing bound.
+  set scan_pins [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_pins]} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -through $scan_pins -to [get_clocks ring_clk]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_pins -to [get_clocks clk]
+    # no hold relation between the clocks, and the hop's hold is timed in shift
+    set_false_path -hold -from [get_clocks clk] -through $scan_pins -to [get_clocks ring_clk]
+    # no hold relation between the clocks, and the hop's hold is timed in shift
+    set_false_path -hold -from [get_clocks ring_clk] -through $scan_pins -to [get_clocks clk]
+  }
+
   # scan_en is held low, so no scan flop takes scan_in
   set_false_path -from [get_ports scan_in*]
   # the tester reads scan_out only in the scan modes, and nothing else samples it

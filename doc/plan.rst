@@ -155,12 +155,20 @@ The Johnson counter and the four partition clock muxes are placed together
 in the centre channel, at the point that lies the same Manhattan distance from
 all four partition clock pins, so that the four shift clocks travel equal
 wires. Each partition clock pin hangs alone on its mux, apart from the tree of
-the top's registers. After the tree is built, buffers beside each mux delay
+the top's registers, and is driven through BUFx12f repeaters placed every
+40 um along the channel and under the partition's south edge, so that the
+pin sees a clock slew like that of the top's own tree. After the tree is
+built, buffers beside each mux delay
 the pin until the clock reaches the partition's registers (pin arrival plus
 the partition's own insertion delay, read from its slow view) at the mean
 arrival of the top's registers. This one step balances the boundary paths in
 func and bist, and keeps the four shift clocks 1.25 ns apart at both corners,
 since the same buffers and wires carry clk and the shift clocks.
+
+Inside each partition the clock port drives one root buffer, which drives
+the whole tree. The slew that the top's tree brings to the port then reaches
+every branch alike, and hold inside the partition does not depend on the
+top's clock slew.
 
 scan_en and test_mode feed flip-flops on four clocks 1.25 ns apart, so no
 single port delay can serve them. They change only while test_clk is stopped,
@@ -282,10 +290,13 @@ Power grid
 Partition: M1 and M2 rails, M5 and M6 straps, supply pins on M6.
 
 Top: M1 and M2 rails and M5 and M6 straps in the top's own regions and
-channels, a macro grid for the register files, M7 straps that join the
-partitions' M6 and the top's M6, and M8 and M9 straps at full width through
-every bump site, fed from VDD and VSS bumps on a 50 um checkerboard. No bump or
-strap lies over the keep-out.
+channels, a macro grid for the register files, M7 straps (0.544 um, a VDD
+and VSS pair every 5.4 um) that join the partitions' M6 and the top's M6, and
+M8 and M9 straps across the full width of every bump site, fed from VDD and
+VSS bumps on a 50 um checkerboard. The deck allows M8 and M9 no wider than
+2 um, so each bump column and row holds three VDD and three VSS straps of
+1.8 um that alternate across the 16 um pad. No bump or strap lies over the
+keep-out.
 
 Static IR drop. The requirement is 3% at 1.25 times the workload power, which
 is 2.4% at the measured power. It is shared as 0.4% for the partition and 2.0%

@@ -61,6 +61,9 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.70
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(MFP_FLOW)/repair_place.tcl
+# Broadcast nets to the far partitions left routing at 525 ps of slew at SS
+# against 320 (run 011). Repair aims 20% under the limit.
+export SLEW_MARGIN = 20
 
 # scan chains, stitched after global placement
 export POST_GLOBAL_PLACE_TCL = $(MFP_FLOW)/mfp_top/global_place.tcl
@@ -83,6 +86,8 @@ export MFP_VIEWS
 export MFP_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 # one BUFx4 driving another beside the mux, at the slow corner (run 009)
 export MFP_BALANCE_STEP_PS = 12.5
+export MFP_PIN_REPEATER = BUFx12f_ASAP7_75t_L
+export MFP_PIN_REPEATER_UM = 40
 export MFP_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 8
 

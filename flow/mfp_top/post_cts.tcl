@@ -42,6 +42,61 @@ proc delay_pin {plane count} {
   }
 }
 
+# Repeaters from each mux to its partition's clock pin, along the channel
+# that the mux stands in and then under the partition's south edge. With
+# the delay buffers alone beside the mux, one BUFx4 drove 160 um of wire
+# and the pin saw 318 ps of slew at FF (run 011).
+proc repeat_to_pin {plane} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(MFP_PIN_REPEATER)]
+  set spacing [ord::microns_to_dbu $::env(MFP_PIN_REPEATER_UM)]
+  set mux [$block findInst u_test_ctrl/u_plane${plane}_clock_mux/u_mux]
+  set output [$mux findITerm Y]
+  lassign [$mux getLocation] start_x start_y
+  set pin_box [[[$block findInst u_plane$plane] findITerm clk] getBBox]
+  set end_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set end_y [expr {[$pin_box yMin] - [ord::microns_to_dbu 3.0]}]
+
+  # points every spacing along the vertical then the horizontal leg
+  set vertical [expr {abs($end_y - $start_y)}]
+  set length [expr {$vertical + abs($end_x - $start_x)}]
+  set count [expr {max(2, int(ceil(double($length) / $spacing)) + 1)}]
+  set points {}
+  for {set index 0} {$index < $count} {incr index} {
+    set distance [expr {$length * $index / ($count - 1)}]
+    if {$distance <= $vertical} {
+      set y [expr {$start_y + ($end_y > $start_y ? $distance : -$distance)}]
+      lappend points [list $start_x $y]
+    } else {
+      set x [expr {$start_x + ($end_x > $start_x ? 1 : -1) * ($distance - $vertical)}]
+      lappend points [list $x $end_y]
+    }
+  }
+
+  # the last repeater drives the pin, the first is driven by the mux
+  set pin_net [$output getNet]
+  set load_net $pin_net
+  foreach point [lreverse $points] {
+    set name "u_plane${plane}_clock_repeater_[llength [$block getInsts]]"
+    set repeater [odb::dbInst_create $block $master $name]
+    $repeater setLocation {*}$point
+    $repeater setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $load_net
+    [$repeater findITerm A] connect $net
+    set load_net $net
+  }
+  $output disconnect
+  $output connect $load_net
+  utl::info FLW 963 [format "post_cts: %d repeaters from the mux to u_plane%d/clk over %.1f um" \
+    $count $plane [ord::dbu_to_microns $length]]
+}
+
+foreach plane {0 1 2 3} {
+  repeat_to_pin $plane
+}
+
 estimate_parasitics -placement
 set registers [mean_clock_arrival clk $corner]
 set target [expr {$registers - $insertion}]

@@ -25,6 +25,7 @@ module mfp_test_ctrl (
   output logic       ring_reset_seen,
 
   output logic       bist_run,
+  output logic [3:0] plane_bist_start,
   input  logic [3:0] plane_bist_done,
   input  logic [3:0] plane_bist_fail,
   input  logic       rf_bist_done,
@@ -176,6 +177,20 @@ module mfp_test_ctrl (
     .async_in (bist_start),
     .sync_out (bist_start_sync)
   );
+
+  // One start register for each partition, equal to bist_run. The shared
+  // flop left the boundary path to partition 1 under its 50 ps of spare
+  // setup slack, so each copy is kept and placed towards its partition.
+  for (genvar p = 0; p < 4; p++) begin : plane_bist
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        plane_bist_start[p] <= 1'b0;
+      end else begin
+        plane_bist_start[p] <= bist_mode & bist_start_sync;
+      end
+    end
+  end
 
   assign all_done = &plane_bist_done_q & rf_bist_done;
   assign any_fail = |plane_bist_fail_q | rf_bist_fail;

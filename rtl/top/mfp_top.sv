@@ -87,6 +87,7 @@ module mfp_top (
   logic [3:0]          cr_return;
 
   logic                bist_run;
+  logic [3:0]          plane_bist_start;
   logic [3:0]          plane_bist_done;
   logic [3:0]          plane_bist_fail;
   logic                rf_bist_done;
@@ -124,6 +125,7 @@ module mfp_top (
     .ring_reset_n      (ring_reset_n),
     .ring_reset_seen   (ring_reset_seen),
     .bist_run          (bist_run),
+    .plane_bist_start  (plane_bist_start),
     .plane_bist_done   (plane_bist_done),
     .plane_bist_fail   (plane_bist_fail),
     .rf_bist_done      (rf_bist_done),
@@ -288,7 +290,7 @@ module mfp_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .bist_mode  (bist_mode),
-    .bist_start (bist_run),
+    .bist_start (plane_bist_start[0]),
     .bist_done  (plane_bist_done[0]),
     .bist_fail  (plane_bist_fail[0])
   );
@@ -311,7 +313,7 @@ module mfp_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .bist_mode  (bist_mode),
-    .bist_start (bist_run),
+    .bist_start (plane_bist_start[1]),
     .bist_done  (plane_bist_done[1]),
     .bist_fail  (plane_bist_fail[1])
   );
@@ -334,7 +336,7 @@ module mfp_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .bist_mode  (bist_mode),
-    .bist_start (bist_run),
+    .bist_start (plane_bist_start[2]),
     .bist_done  (plane_bist_done[2]),
     .bist_fail  (plane_bist_fail[2])
   );
@@ -357,7 +359,7 @@ module mfp_top (
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .bist_mode  (bist_mode),
-    .bist_start (bist_run),
+    .bist_start (plane_bist_start[3]),
     .bist_done  (plane_bist_done[3]),
     .bist_fail  (plane_bist_fail[3])
   );
