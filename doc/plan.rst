@@ -294,8 +294,10 @@ channels, a macro grid for the register files, M7 straps (0.544 um, a VDD
 and VSS pair every 5.4 um) that join the partitions' M6 and the top's M6, and
 M8 and M9 straps across the full width of every bump site, fed from VDD and
 VSS bumps on a 50 um checkerboard. The deck allows M8 and M9 no wider than
-2 um, so each bump column and row holds three VDD and three VSS straps of
-1.8 um that alternate across the 16 um pad. No bump or strap lies over the
+2 um, so each bump column and row is meant to hold three VDD and three VSS
+straps of 1.8 um that alternate across the 16 um pad. The grid script asks
+for that, but pdngen keeps only the first VSS strap of each group (run 012),
+so the VSS side is still a single strap. No bump or strap lies over the
 keep-out.
 
 Static IR drop. The requirement is 3% at 1.25 times the workload power, which

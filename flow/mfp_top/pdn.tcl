@@ -7,10 +7,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid. Rails and M5/M6 straps serve the top's own cells in the columns
 # and channels; the partitions block them. M7 straps run over everything and
 # land on the partitions' M6 pins. M8 and M9 carry the supply from the bumps
-# on a 50 um checkerboard. Under every bump column and row three VDD and
-# three VSS straps alternate across the 16 um pad, each at 1.8 um because the
-# deck allows M8 and M9 no wider than 2 um. With one 1.6 um pair the drop
-# was 4.45% (run 011).
+# on a 50 um checkerboard. Three VDD and VSS pairs of 1.8 um straps (the deck
+# allows M8 and M9 no wider than 2 um) are asked for across each 16 um pad;
+# with one 1.6 um pair the drop was 4.45% (run 011). pdngen kept all three
+# VDD straps but only the first VSS strap of each group (run 012), and with
+# one net a command it kept no VSS strap at all, so the grid is uneven.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

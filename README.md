@@ -8,15 +8,17 @@ filters bilinearly and sends the four images out on one time-multiplexed
 AXI4-Stream. It is one top level, `mfp_top`, holding four copies of one
 hardened partition, `mfp_plane`, with 40 SRAM macros in all.
 
-![mfp_top routed with its four partitions, run 011](runs/top-6_final.png)
-
 The design is **not signed off**. The partition gives SIGNOFF PASS in both
-variants (run 012, 27 checks passed). The top was last signed off in run 011
-and gives SIGNOFF FAIL: IR drop (4.45% against 2.0%),
-hold in the scan modes and at the partitions' pixel outputs, slew on the
-broadcast nets, port skew of the BIST status flops, one routing spot and
-the unbounded clk to ring_clk scan hops in the functional modes remain, each
-in `signoff/pending` with its figure. RTL freeze is not declared.
+variants (run 012, 27 checks passed). The top, rebuilt in run 012 with the
+new partition, routes with no violation and passes the structure, crossing,
+equivalence, LVS, grid, bench, gate-level and coverage checks, but gives
+SIGNOFF FAIL: VSS drop 3.55% against 2.0% (VDD passes), hold in every mode
+(-21.0 ps at FF in func, -100 ps at SS in shift), setup at seven s_axis
+inputs (-29.4 ps), slew at the new BIST start registers and on broadcast
+nets. Each stands in `signoff/pending` with its figure. RTL freeze is not
+declared.
+
+![mfp_top routed with its four partitions, run 012](runs/top-6_final.png)
 
 ## Targets and results
 
@@ -27,7 +29,7 @@ command recorded.
 | Target | Required | Measured | From |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +16.0 ps (SS), hold +8.9 ps (FF) | run 012 |
-| core clock, top | 1.0 GHz | sign-off setup +10.9 ps; hold -21.9 ps (FF, func) and -321 ps (SS, shift) (**open**) | run 011 |
+| core clock, top | 1.0 GHz | sign-off setup -29.4 ps (SS, seven s_axis inputs); hold -21.0 ps (FF, func) and -100 ps (SS, shift) (**open**) | run 012 |
 | band row, four planes | at most 96 cycles | 96.00 | bench, test=workload |
 | band fill | at most 10,000 cycles | 1 | bench, test=workload |
 | cells, partition | about 27,000 | 27,769 at synthesis | run 012 |
@@ -35,46 +37,47 @@ command recorded.
 | macros placed | 40 | 32 SRAMs and 8 register files | run 011 |
 | partition utilization | 54% | 53.8% in the final layout | run 012 |
 | top channels | at most 12 um | within 12 um (floorplan check on the final top) | run 011 |
-| SLVT cells | at most 32% | 15.09% (partition, run 012), 0% (top, run 011) | runs 011, 012 |
-| hold buffers | under 8% of cell area | 5.88% (partition, run 012), 2.55% (top, run 011), final layouts | runs 011, 012 |
+| SLVT cells | at most 32% | 15.09% (partition), 0% (top) | run 012 |
+| hold buffers | under 8% of cell area | 5.88% (partition), 8.35% (top, **open**), final layouts | run 012 |
 | scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 011 |
-| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1222.1 to 1286.5 ps (SS), 1241.1 to 1269.6 ps (FF), routed top | run 011 |
-| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.254% at 25.2 mW (run 012); top 4.45% at 121.2 mW (run 011, **open**) | runs 011, 012 |
+| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1212.1 to 1303.3 ps (SS), 1234.2 to 1278.0 ps (FF), routed top | run 012 |
+| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.254% at 25.2 mW; top VDD within 2.0%, VSS 3.55% (**open**) | run 012 |
 | static IR drop, shift | as functional | partition 0.062% at 6.5 mW (run 012); top not computed by sign-off (the shift workload stops on the final netlist); 1.17% at 33.7 mW in a side run (**open**) | run 011 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (run 012); top SIGNOFF FAIL (run 011) | runs 011, 012 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL | run 012 |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model, the RTL of both
-levels, the self-checking bench (twelve runs, all passing on the RTL and on
-the netlists but for one top run below), coverage and mutants, the
-four-state reset simulation, both layouts to GDS with a timing ECO stage,
-the shift-workload variants of both sign-off configurations, the bump feed
-points of the top (`signoff/mfp_top.bumps.toml`), the scan flush through all
-46 chains of the final netlists, the shift stagger, channel, utilization,
-SLVT and hold-buffer targets on the final layouts.
+levels, the self-checking bench (twelve runs, passing on the RTL and on both
+levels' netlists), coverage and mutants, the four-state reset simulation,
+the partition to SIGNOFF PASS in both variants, both layouts to GDS with a
+timing ECO stage, the shift-workload variants of both sign-off
+configurations, the bump feed points of the top
+(`signoff/mfp_top.bumps.toml`), the scan flush through the partition's ten
+chains, the shift stagger, channel, utilization and SLVT targets on the
+final layouts.
 
-Run 011 ran `signoff run` in full on both levels and both variants. After
-it, the top's configuration gained [[allow]] entries for the zero pixel bits
-and the unused s_axis_tlast, corrected [[crossing]] names, entries for the
-scan ports outside the scan modes. Those two checks (structure, crossings)
-were run again alone and pass. A side run of the shift variant with the
-partition's final netlist as its simulation model gave the shift power and
-drop (33.7 mW, 1.17%); the model is not kept, because it would replace the
-partition's RTL in the bench, coverage and mutants too. The core area in the top's
-configuration now states the site-snapped figures that the floorplan check
-compares.
+Run 012 rebuilt both levels and ran `signoff run` in full on each level and
+variant; the run record is `runs/012-closure-pass.rst`. The top's run was
+read up to its timing, drop, routing and simulation checks when this was
+written; the pending list was brought up to date from those results, and
+rows for checks that had not yet reported (port skew, constraints, DRC) stand
+as run 011 left them.
 
 Open, each in `signoff/pending` with its figure:
 
-- top: IR drop of 4.45% against 2.0% (the M8 and M9 straps are 1.6 um wide),
-  hold in the scan modes (-321 ps) and at the partitions' pixel outputs
-  (-21.9 ps at FF), slew on the broadcast nets after routing, port skew of the
-  BIST status flops, one M5 spot in the sequencer, unbounded clk to ring_clk
-  scan hops in the functional constraints, the shift workload on the final
-  netlist and with it the shift variant's power and drop;
-- flat timing (`make flat-timing`): hold inside three partitions 0.4 to
-  1.5 ps short at FF, boundary hold and R18's 50 ps boundary setup margin;
+- top: VSS drop 3.55% against 2.0% (pdngen keeps only one of the three VSS
+  straps asked for under each bump row and column), hold at FF in func and
+  bist (-21.0 ps) and in the scan modes between the ring node and the
+  configuration copy (-100 ps at SS), setup at seven s_axis inputs
+  (-29.4 ps), slew at the new BIST start registers and on broadcast nets,
+  port skew of the BIST status flops (run 011), hold buffers at 8.35% of the
+  cell area;
+- flat timing (`make flat-timing`): sta crashes on the top's constraints,
+  which name a partition clock pin as a scan port's reference pin, a
+  hierarchical pin when read flat;
+- the top's scan flush on the run 012 netlists was still building when this
+  was written (it passed on run 011's);
 - RTL freeze.
 
 Known weaknesses: partition mutants that survive because the behaviour they
@@ -84,11 +87,9 @@ read's reset), top survivors in the BIST drain; raising test_mode gives the
 flops of partitions 2 and 3 one clock edge, since the cleared counter holds
 their shift clocks high (harmless for shift, to be known for ATPG set-up);
 the scan flush is a zero-delay connectivity and phase check, not a timing
-check; the flow repairs slew and hold against the functional clocks at the
-slow corner only, which leaves the FF slew and scan-mode hold misses above;
-the partition's credit assertion fires when its RTL stands in for its
-netlist during a scan shift; `make lint` stops on nine PROCASSINIT warnings,
-one for the assertion enable flag in each module that has assertions.
+check; the flow repairs hold against the functional clocks only, and in the
+flow the ring_clk tree is unrelated to the clk tree, so hold between the
+ring node and the configuration copy in the scan modes is not repaired.
 
 ## Layout of the repository
 
