@@ -174,7 +174,12 @@ foreach phase {0 1 2 3} {
     dict set scan_outside $phase [expr {$scan_mode ? [at_mean_arrival shift_clk0] : $core_outside}]
   } else {
     set clock [expr {$scan_mode ? "shift_clk$phase" : $core_clock}]
-    dict set scan_outside $phase [list -clock $clock -reference_pin [get_pins u_plane$phase/clk]]
+    # read flat, the partition's pin is hierarchical and its root buffer takes the clock
+    set reference [get_pins u_plane$phase/clk]
+    if {[get_property [get_cells u_plane$phase] is_hierarchical]} {
+      set reference [get_pins u_plane$phase/clk_root_buffer/A]
+    }
+    dict set scan_outside $phase [list -clock $clock -reference_pin $reference]
   }
 }
 # The flow times them at the clock edge, like the static test controls,
@@ -188,18 +193,6 @@ for {set chain 0} {$chain < 46} {incr chain} {
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 if {$mode in {func bist}} {
-  # Scan hops between clk and ring_clk flops: scan_en is held low, so no
-  # scan flop takes what its SI pin carries. They keep the crossing bound.
-  set scan_pins [get_pins -quiet -hierarchical */SI]
-  if {[llength $scan_pins]} {
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -through $scan_pins -to [get_clocks ring_clk]
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_pins -to [get_clocks clk]
-    # no hold relation between the clocks, and the hop's hold is timed in shift
-    set_false_path -hold -from [get_clocks clk] -through $scan_pins -to [get_clocks ring_clk]
-    # no hold relation between the clocks, and the hop's hold is timed in shift
-    set_false_path -hold -from [get_clocks ring_clk] -through $scan_pins -to [get_clocks clk]
-  }
-
   # scan_en is held low, so no scan flop takes scan_in
   set_false_path -from [get_ports scan_in*]
   # the tester reads scan_out only in the scan modes, and nothing else samples it

@@ -116,3 +116,15 @@ Flat timing did not run: sta crashed (segmentation fault) on reading the
 top's constraints, where the scan ports of partitions 1 to 3 now name the
 partition's clock pin as their reference pin. Read flat, that pin is a
 hierarchical pin. The constraints need the leaf pin behind it in that case.
+
+The crossing check still called the clk to ring_clk scan hops unbounded in
+func and bist, and the exceptions check failed the four exceptions written
+for them (a set_max_delay and a hold false path each way through the SI
+pins), which matched no path: with scan_en held low the timer times no path
+through an SI pin. They were taken out after the run, and the crossing
+items stand in the pending list with a 'tool:' reason. Port skew now reads
+105.8 ps at SS at u_config_sync/copy_due against a mean of 555.4 ps.
+
+After the run the scan ports' reference pin names the partition's root
+buffer when the partition is read flat, so that flat timing can read the
+constraints; flat timing was started again on the run 012 files.

@@ -59,10 +59,9 @@ final layouts.
 
 Run 012 rebuilt both levels and ran `signoff run` in full on each level and
 variant; the run record is `runs/012-closure-pass.rst`. The top's run was
-read up to its timing, drop, routing and simulation checks when this was
-written; the pending list was brought up to date from those results, and
-rows for checks that had not yet reported (port skew, constraints, DRC) stand
-as run 011 left them.
+read up to all but its DRC and mutant checks when this was written; the
+pending list was brought up to date from those results, and the DRC row
+stands as run 011 left it.
 
 Open, each in `signoff/pending` with its figure:
 
@@ -71,11 +70,16 @@ Open, each in `signoff/pending` with its figure:
   bist (-21.0 ps) and in the scan modes between the ring node and the
   configuration copy (-100 ps at SS), setup at seven s_axis inputs
   (-29.4 ps), slew at the new BIST start registers and on broadcast nets,
-  port skew of the BIST status flops (run 011), hold buffers at 8.35% of the
-  cell area;
-- flat timing (`make flat-timing`): sta crashes on the top's constraints,
-  which name a partition clock pin as a scan port's reference pin, a
-  hierarchical pin when read flat;
+  port skew (106 ps at SS against 50, the configuration copy against the
+  sequencer's output registers), hold buffers at 8.35% of the cell area;
+- the clk to ring_clk scan hops in func and bist, listed with a 'tool:'
+  reason: the crossing check calls them unbounded, while the bound written
+  for them matched no timed path and failed the exceptions check, so it was
+  taken out after run 012;
+- flat timing (`make flat-timing`): sta crashed on the top's constraints of
+  run 012, which named a partition clock pin as a scan port's reference pin,
+  a hierarchical pin when read flat; the constraints now name the
+  partition's root buffer in that case;
 - the top's scan flush on the run 012 netlists was still building when this
   was written (it passed on run 011's);
 - RTL freeze.
