@@ -42,7 +42,7 @@ command recorded.
 | scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 011 |
 | shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1212.1 to 1303.3 ps (SS), 1234.2 to 1278.0 ps (FF), routed top | run 012 |
 | static IR drop, functional | 0.4% partition, 2.0% top | partition 0.254% at 25.2 mW; top VDD within 2.0%, VSS 3.55% (**open**) | run 012 |
-| static IR drop, shift | as functional | partition 0.062% at 6.5 mW (run 012); top not computed by sign-off (the shift workload stops on the final netlist); 1.17% at 33.7 mW in a side run (**open**) | run 011 |
+| static IR drop, shift | as functional | partition 0.062% at 6.5 mW; top 0.40% (VDD) and 0.92% (VSS) | run 012 |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL | run 012 |
 
 ## Status
