@@ -128,3 +128,21 @@ items stand in the pending list with a 'tool:' reason. Port skew now reads
 After the run the scan ports' reference pin names the partition's root
 buffer when the partition is read flat, so that flat timing can read the
 constraints; flat timing was started again on the run 012 files.
+
+Flat timing with those constraints, func, shift and capture at SS and FF
+(bist had not finished when this was written):
+
+=============================  ==========  ==========
+scope                          run 011     run 012
+=============================  ==========  ==========
+hold inside partitions, FF     -1.5 ps     +8.9 ps
+boundary setup, func SS        +46.2 ps    +153.8 ps
+boundary hold, func FF         -23.8 ps    -1.7 ps
+boundary hold, shift FF        (passed)    -0.3 ps
+top setup, func SS             (passed)    -55.6 ps
+top hold, shift SS             -32.7 ps    -100.1 ps
+=============================  ==========  ==========
+
+The root buffer made hold inside each partition read as it does alone. The
+top's scan flush passed on the run 012 netlists from all four counter
+states (46 chains, 1,614 shifts, no mismatch).

@@ -76,10 +76,11 @@ Open, each in `signoff/pending` with its figure:
   reason: the crossing check calls them unbounded, while the bound written
   for them matched no timed path and failed the exceptions check, so it was
   taken out after run 012;
-- flat timing (`make flat-timing`): sta crashed on the top's constraints of
-  run 012, which named a partition clock pin as a scan port's reference pin,
-  a hierarchical pin when read flat; the constraints now name the
-  partition's root buffer in that case;
+- flat timing (`make flat-timing`, run 012 files, constraints as now):
+  hold inside the partitions +8.9 ps at FF, as alone, and R18's 50 ps
+  boundary margin met (+153.8 ps), but boundary hold misses by 1.7 ps at FF
+  and 0.3 ps in the scan modes, and the top's own misses show as in
+  sign-off;
 - the top's scan flush on the run 012 netlists was still building when this
   was written (it passed on run 011's);
 - RTL freeze.
