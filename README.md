@@ -59,9 +59,9 @@ final layouts.
 
 Run 012 rebuilt both levels and ran `signoff run` in full on each level and
 variant; the run record is `runs/012-closure-pass.rst`. The top's run was
-read up to all but its DRC and mutant checks when this was written; the
-pending list was brought up to date from those results, and the DRC row
-stands as run 011 left it.
+gives SIGNOFF FAIL (20 checks passed); the pending list was brought up to
+date from its results, including the stale rows that it named (the M5
+routing and DRC spot is gone).
 
 Open, each in `signoff/pending` with its figure:
 
