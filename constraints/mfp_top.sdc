@@ -66,12 +66,14 @@ if {$mode eq "flow"} {
   # where sign-off times them. Between the functional clocks the flow would
   # set them up in 1 ns less ring_clk's 300 ps uncertainty and the trees'
   # skew, which no mode has (-238 ps at global route, run 011). Their hold
-  # check stays, because it stands for the same hop in shift. The scan pins
-  # exist only from the floorplan on.
+  # is not timed here either, because the ring tree is balanced against the
+  # configuration copy on shift_clk0, and the functional clocks reach the
+  # two trees through different mux inputs. The scan pins exist only from
+  # the floorplan on.
   set scan_pins [get_pins -quiet -hierarchical */SI]
   if {[llength $scan_pins]} {
-    set_false_path -setup -from [get_clocks clk] -through $scan_pins -to [get_clocks ring_clk]
-    set_false_path -setup -from [get_clocks ring_clk] -through $scan_pins -to [get_clocks clk]
+    set_false_path -from [get_clocks clk] -through $scan_pins -to [get_clocks ring_clk]
+    set_false_path -from [get_clocks ring_clk] -through $scan_pins -to [get_clocks clk]
   }
 }
 

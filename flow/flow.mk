@@ -28,7 +28,7 @@ comma := ,
 stamp = sh $(MFP_ROOT)/flow/stamp.sh $(1) $(call results,$(2)) $(call logs,$(2)) \
   synth "$($(3)_SYNTH_INPUTS) DONT_USE=$(subst *,%,$(subst $(space),$(comma),$(DONT_USE)))" \
   floorplan "$($(3)_FLOORPLAN_INPUTS)" place "$($(3)_PLACE_INPUTS)" cts "$($(3)_CTS_INPUTS)" \
-  route "$(ROUTE_INPUTS)" final "$(FINAL_INPUTS)"
+  route "$($(3)_ROUTE_INPUTS)" final "$(FINAL_INPUTS)"
 empty :=
 space := $(empty) $(empty)
 
@@ -52,7 +52,8 @@ TOP_PLACE_INPUTS := $(addprefix $(MFP_ROOT)/flow/,scan_stitch.tcl repair_place.t
 PLANE_CTS_INPUTS := $(addprefix $(MFP_ROOT)/flow/,pre_cts.tcl post_cts.tcl)
 TOP_CTS_INPUTS := $(addprefix $(MFP_ROOT)/flow/,pre_cts.tcl post_cts.tcl mfp_top/pre_cts.tcl mfp_top/post_cts.tcl) \
   $(VIEWS)/mfp_plane_slow.insertion
-ROUTE_INPUTS :=
+PLANE_ROUTE_INPUTS :=
+TOP_ROUTE_INPUTS := $(MFP_ROOT)/flow/mfp_top/post_grt.tcl
 FINAL_INPUTS := $(addprefix $(MFP_ROOT)/flow/,final_rc.tcl)
 
 .PHONY: plane-synth plane-floorplan plane-place plane-gp plane-cts plane-route plane-final \

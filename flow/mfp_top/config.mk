@@ -86,12 +86,17 @@ export MFP_VIEWS
 export MFP_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 # one BUFx4 driving another beside the mux, at the slow corner (run 009)
 export MFP_BALANCE_STEP_PS = 12.5
+# port registers over 20 ps ahead of the register mean are delayed
+export MFP_PORT_EARLY_PS = 20
 export MFP_PIN_REPEATER = BUFx12f_ASAP7_75t_L
 export MFP_PIN_REPEATER_UM = 40
 export MFP_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 8
+# Hold at FF read 21 ps worse after detailed routing than at global route
+# (run 012).
+export HOLD_SLACK_MARGIN = 20
 
 # route and final
+export POST_GLOBAL_ROUTE_TCL = $(MFP_FLOW)/mfp_top/post_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(MFP_FLOW)/final_rc.tcl
 
 # reports

@@ -22,13 +22,12 @@ proc pin_arrival {plane corner} {
   return [expr {[dict get $found clk $corner] * 1e12}]
 }
 
-proc delay_pin {plane count} {
+proc delay_clock {mux prefix count} {
   set block [ord::get_db_block]
-  set mux [$block findInst u_test_ctrl/u_plane${plane}_clock_mux/u_mux]
-  set output [$mux findITerm Y]
-  lassign [$mux getLocation] x y
+  set output [[$block findInst u_test_ctrl/$mux/u_mux] findITerm Y]
+  lassign [[$output getInst] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set name "u_plane${plane}_clock_delay_[llength [$block getInsts]]"
+    set name "${prefix}_clock_delay_[llength [$block getInsts]]"
     set buffer [odb::dbInst_create $block $::mfp_balance_buffer $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -108,8 +107,145 @@ foreach plane {0 1 2 3} {
   set arrival [pin_arrival $plane $corner]
   set count [expr {max(0, int(round(($target - $arrival) / $::env(MFP_BALANCE_STEP_PS))))}]
   utl::info FLW 962 [format "post_cts: u_plane%d/clk at %.1f ps, %d buffers" $plane $arrival $count]
-  delay_pin $plane $count
+  delay_clock u_plane${plane}_clock_mux u_plane$plane $count
 }
+estimate_parasitics -placement
+
+# ring tree
+# In the scan modes the ring node's flops and the configuration copy both
+# take shift_clk0, each through its own mux and tree. The ring tree is the
+# shorter, so the copy and the scan hops from the ring node missed hold by
+# up to 100 ps (run 012). Buffers after the ring mux delay the ring tree to
+# the copy registers' mean arrival on shift_clk0, which a probe clock on the
+# two mux inputs measures as the scan modes define it. ring_clk is
+# asynchronous to clk, so the functional modes lose nothing.
+create_generated_clock -name ring_probe -source [get_ports test_clk] -edges {1 5 9} \
+  [get_pins {u_test_ctrl/u_core_clock_mux/u_mux/B1 u_test_ctrl/u_ring_clock_mux/u_mux/B1}]
+set_propagated_clock [get_clocks ring_probe]
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set ring_times {}
+set copy_times {}
+dict for {pin corners} [dict get $latencies ring_probe] {
+  set time [expr {[dict get $corners $corner] * 1e12}]
+  if {[dict exists $latencies ring_clk $pin]} {
+    lappend ring_times $time
+  } elseif {[string match u_config_sync/* [get_full_name [$pin instance]]]} {
+    lappend copy_times $time
+  }
+}
+if {![llength $ring_times] || ![llength $copy_times]} {
+  utl::error FLW 964 "post_cts: the probe reached [llength $ring_times] ring and [llength $copy_times] copy registers"
+}
+set ring_mean [expr {[tcl::mathop::+ {*}$ring_times] / [llength $ring_times]}]
+set copy_mean [expr {[tcl::mathop::+ {*}$copy_times] / [llength $copy_times]}]
+set count [expr {max(0, int(round(($copy_mean - $ring_mean) / $::env(MFP_BALANCE_STEP_PS))))}]
+utl::info FLW 965 [format "post_cts: shift_clk0 at %d ring registers %.1f ps, at %d copy registers %.1f ps, %d buffers" \
+  [llength $ring_times] $ring_mean [llength $copy_times] $copy_mean $count]
+delay_clock u_ring_clock_mux ring $count
+delete_generated_clock [get_clocks ring_probe]
+
+# port registers
+# Port budgets count from the mean arrival of all the top's registers, and
+# the port registers must stay within 50 ps of it. The tree reached the
+# configuration copy and the ingress up to 106 ps early (run 012), which
+# also cost the s_axis inputs their setup slack. Each port register more
+# than MFP_PORT_EARLY_PS ahead of the mean gets a chain of buffers beside
+# its clock pin, rounded down so that none ends up late.
+proc delay_register {inst count} {
+  set block [ord::get_db_block]
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name "[string map {/ _ . _ \$ _} [$inst getName]]_port_delay_$index"
+    set buffer [odb::dbInst_create $block $::mfp_balance_buffer $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+# registers reached from the video ports through logic alone
+proc port_registers {port_names direction} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set nets {}
+  foreach name $port_names {
+    lappend nets [[$block findBTerm $name] getNet]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || $other eq $iterm} {
+          continue
+        }
+        if {$direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set video_inputs {}
+set video_outputs {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match s_axis_t* $name] || [string match m_axis_t* $name] || $name in {bist_done bist_fail}} {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend video_inputs $name
+    } else {
+      lappend video_outputs $name
+    }
+  }
+}
+set port_cells [concat [port_registers $video_inputs in] [port_registers $video_outputs out]]
+set port_registers 0
+set delayed 0
+foreach inst [lsort -unique $port_cells] {
+  set cell [$inst getName]
+  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set vertex [lindex [[sta::find_pin $cell/CLK] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $times clk $corner]} {
+    continue
+  }
+  incr port_registers
+  set arrival [expr {[dict get $times clk $corner] * 1e12}]
+  if {$registers - $arrival > $::env(MFP_PORT_EARLY_PS)} {
+    set count [expr {int(($registers - $arrival) / $::env(MFP_BALANCE_STEP_PS))}]
+    delay_register $inst $count
+    incr delayed
+    utl::info FLW 966 [format "post_cts: %s at %.1f ps, %d buffers" $cell $arrival $count]
+  }
+}
+utl::info FLW 967 "post_cts: $delayed of $port_registers port registers delayed towards $registers ps"
 estimate_parasitics -placement
 global_connect
 
