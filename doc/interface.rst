@@ -355,9 +355,19 @@ zeros and all ones in every bit of the word.
 To run it: hold rst_n low, set bist_mode high, release rst_n, raise
 bist_start, and wait for bist_done. bist_fail is valid when bist_done is high
 and stays with it. Both stay until bist_start is lowered, which clears them.
-bist_done rises within 4,000 clk cycles of bist_start rising. While bist_mode
-is high the design accepts no s_axis beat and sends no m_axis beat. bist_mode
-changes only while rst_n is low.
+Lowering bist_start also ends a run in progress, and the next rise starts a
+new run from the beginning. While bist_mode is high the design accepts no
+s_axis beat and sends no m_axis beat. bist_mode changes only while rst_n is
+low.
+
+Every run takes the same time. If the first rising edge of clk at which
+bist_start is high is counted as edge 1, bist_done rises at edge 2,572. This
+holds when rst_n was already high at an earlier edge. The count is made up of
+five edges for the start to pass the synchronizer and reach the BIST
+controllers, 2,560 for the March operations (ten for each of the 256 SRAM
+words, one a cycle), four for the last reads to be checked and three for the
+status registers. The register-file March is shorter and finishes inside this
+time.
 
 Test modes and tester sequence
 ------------------------------

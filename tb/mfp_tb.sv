@@ -12,6 +12,7 @@ module mfp_tb;
   localparam int RING_RESET_CYCLES = 8;
   localparam int DIVIDER_CYCLES = 100;
   localparam int BIST_CYCLES = 4000;
+  localparam int BIST_DONE_EDGE = 2572;
   localparam int MARCH_CYCLES = 10 * 256;
   localparam real MAX_BAND_ROW_CYCLES = 96.0;
   localparam int MAX_BAND_FILL_CYCLES = 10000;
@@ -1786,9 +1787,19 @@ module mfp_tb;
   real regfile_fault_ns = -1.0;
   real regfile_fault_end_ns = -1.0;
 
+  function automatic bit faults_between(realtime from_ns, realtime to_ns);
+    bit sram;
+    bit regfile;
+    sram = sram_fault_ns >= 0.0 && to_ns > sram_fault_ns && (sram_fault_end_ns < 0.0 || from_ns < sram_fault_end_ns);
+    regfile = regfile_fault_ns >= 0.0 && to_ns > regfile_fault_ns
+              && (regfile_fault_end_ns < 0.0 || from_ns < regfile_fault_end_ns);
+    return sram || regfile;
+  endfunction
+
   // one BIST run, started at fault_ns or later when faults are expected
   task automatic bist_run(bit faulty, string what, real fault_ns);
-    longint start;
+    int edges;
+    realtime start_ns;
     if (faulty) begin
       if (fault_ns < 0.0) begin
         bench_error("test=bist needs +sram_fault_ns, +sram_fault_end_ns, +regfile_fault_ns and +regfile_fault_end_ns");
@@ -1802,20 +1813,29 @@ module mfp_tb;
     end
     #(0.41);
     bist_start = 1'b1;
-    start = clk_cycle;
+    start_ns = $realtime;
+
+    // edges counted from the first that samples bist_start high, status
+    // read mid-cycle, away from the edge that changes it
+    edges = 0;
     while (!bist_done && !failed) begin
       @(posedge clk);
-      if (clk_cycle - start > BIST_CYCLES) fail($sformatf("bist_done not high %0d cycles after bist_start", BIST_CYCLES));
+      edges++;
+      @(negedge clk);
+      if (edges > BIST_CYCLES) fail($sformatf("bist_done not high %0d cycles after bist_start", BIST_CYCLES));
       if (bist_fail && !bist_done) fail("bist_fail high before bist_done");
     end
-    $display("BIST run on a %s done after %0d cycles at %0.0f ns, bist_fail %0b", what, clk_cycle - start,
-             $realtime, bist_fail);
-    if (clk_cycle - start < MARCH_CYCLES) begin
+    $display("BIST run on a %s done at clk edge %0d of the run (%0.0f ns), bist_fail %0b", what, edges, $realtime,
+             bist_fail);
+    if (edges < MARCH_CYCLES) begin
       fail($sformatf("bist_done %0d cycles after bist_start, fewer than the %0d operations of March C- on a 256-word SRAM",
-                     clk_cycle - start, MARCH_CYCLES));
+                     edges, MARCH_CYCLES));
     end
-    if (!faulty && sram_fault_ns >= 0.0 && $realtime > sram_fault_ns) begin
-      bench_error($sformatf("+sram_fault_ns=%0.0f falls in the fault-free run", sram_fault_ns));
+    if (edges != BIST_DONE_EDGE) begin
+      fail($sformatf("bist_done rose at clk edge %0d of the run, expected edge %0d", edges, BIST_DONE_EDGE));
+    end
+    if (!faulty && faults_between(start_ns, $realtime)) begin
+      bench_error($sformatf("a fault window falls in the BIST run on a %s", what));
     end
     if (bist_fail != faulty) fail($sformatf("bist_fail %0b at bist_done on a %s", bist_fail, what));
     repeat (100) begin
@@ -1827,6 +1847,22 @@ module mfp_tb;
     bist_start = 1'b0;
     repeat (10) @(posedge clk);
     if (bist_done || bist_fail) fail("bist_done or bist_fail still high after bist_start fell");
+    repeat (20) @(posedge clk);
+  endtask
+
+  // a run that bist_start ends after the given number of clk edges
+  task automatic bist_abandon(int edges);
+    #(0.41);
+    bist_start = 1'b1;
+    repeat (edges) begin
+      @(negedge clk);
+      if (bist_done || bist_fail) fail($sformatf("bist_done %0b bist_fail %0b partway through a run", bist_done, bist_fail));
+    end
+    @(posedge clk);
+    #(0.29);
+    bist_start = 1'b0;
+    repeat (10) @(posedge clk);
+    if (bist_done || bist_fail) fail("bist_done or bist_fail high after an abandoned run");
     repeat (20) @(posedge clk);
   endtask
 
@@ -1871,6 +1907,10 @@ module mfp_tb;
       bench_error("+regfile_fault_end_ns must end the register-file faults before video");
     end
     while ($realtime < sram_fault_end_ns || $realtime < regfile_fault_end_ns) @(posedge clk);
+
+    // a run abandoned in March element 3, which counts down, then a full one
+    bist_abandon(1500);
+    bist_run(1'b0, "fault-free design after an abandoned run", -1.0);
 
     @(posedge clk);
     #(period_ns * 0.3);
