@@ -299,11 +299,22 @@ module mfp_plane #(
     .bist_fail    (bist_fail)
   );
 
-  // assertions start at the first reset, because the state before it is random
-  logic assertions_on = 1'b0;
+  // Assertions start once reset has been high for eight cycles in a row,
+  // because the state before it is random, and a random start can pulse
+  // reset for a cycle or two before the real reset arrives.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       assertions_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd8) begin
       assertions_on <= 1'b1;
     end
   end

@@ -578,15 +578,26 @@ module mfp_warp_coord #(
     window_row_count[1] <= row_count + {{2{row_offset[5]}}, row_offset} + {7'b0, row_step};
   end
 
-  // Assertions start at the first reset, because the state before it is
-  // random. A scan shift loads random state too, so they stop with scan_en
-  // and start again at the next reset.
-  logic assertions_on = 1'b0;
+  // Assertions start once reset has been high for eight cycles in a row,
+  // because the state before it is random, and a random start can pulse
+  // reset for a cycle or two before the real reset arrives (gate-level run
+  // from a random start, credit_bound). A scan shift loads random state
+  // too, so they stop with scan_en and start again after the next reset.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset || scan_en) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (scan_en) begin
       assertions_on <= 1'b0;
-    end else if (reset) begin
+    end else if (reset_cycles == 4'd8) begin
       assertions_on <= 1'b1;
     end
   end
