@@ -165,6 +165,18 @@ arrival of the top's registers. This one step balances the boundary paths in
 func and bist, and keeps the four shift clocks 1.25 ns apart at both corners,
 since the same buffers and wires carry clk and the shift clocks.
 
+The ring node's flip-flops and the configuration copy exchange data and
+scan hops in the scan modes, where both take shift_clk0 through their own
+mux and tree. The ring tree is much smaller than the tree of the top's
+registers, so buffers after the ring mux delay it to the configuration
+copy's mean arrival on shift_clk0. ring_clk is asynchronous to clk, so the
+functional modes are not affected.
+
+Port budgets count from the mean clock arrival of the top's registers, and
+the port registers must stay within 50 ps of it. A port register that the
+tree reaches more than 20 ps early gets a short chain of buffers at its
+clock pin.
+
 Inside each partition the clock port drives one root buffer, which drives
 the whole tree. The slew that the top's tree brings to the port then reaches
 every branch alike, and hold inside the partition does not depend on the
@@ -294,10 +306,10 @@ channels, a macro grid for the register files, M7 straps (0.544 um, a VDD
 and VSS pair every 5.4 um) that join the partitions' M6 and the top's M6, and
 M8 and M9 straps across the full width of every bump site, fed from VDD and
 VSS bumps on a 50 um checkerboard. The deck allows M8 and M9 no wider than
-2 um, so each bump column and row is meant to hold three VDD and three VSS
-straps of 1.8 um that alternate across the 16 um pad. The grid script asks
-for that, but pdngen keeps only the first VSS strap of each group (run 012),
-so the VSS side is still a single strap. No bump or strap lies over the
+2 um, so each bump column and row holds three VSS and three VDD straps of
+1.8 um, 1.2 um apart, that alternate across the 16 um pad. All six come from
+one pdngen command, because pdngen drops a strap that comes within about
+2 um of a strap from another command. No bump or strap lies over the
 keep-out.
 
 Static IR drop. The requirement is 3% at 1.25 times the workload power, which
@@ -341,3 +353,15 @@ static IR drop                         partition 0.4%, top 2.0% of VDD at the
 SRAM hold                              SRAM clock pins clocked early rather than
                                        padding about 600 inputs with buffers
 =====================================  ========================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3d595fc. Scan, clock trees, routing and sign-off
+runs had been through at both levels, and the last RTL changes that those
+runs called for had landed: one kept BIST start register for each partition
+(c686f25, from the boundary setup margin of run 011) and the partition's
+assertions arming only after eight reset cycles (3d595fc, from the top's
+gate-level runs from a random start in run 013). From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit message, and coverage of the RTL runs in CI.

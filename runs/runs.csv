@@ -33,3 +33,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 011,mfp_top,6_final,10.9,0,-321.3,0,5,4697,,sign-off; hold -21.9 ps in func (FF) and -321.3 ps in shift (SS); IR 4.45%; 1617 hold buffers (2.55%)
 012,mfp_plane,6_final,16.0,0,8.9,0,0,4484,53.8,sign-off PASS in both variants; slew repair aims 15% under the limit; one root buffer at the clock port; 3619 hold buffers (5.88%); SLVT 15.09%
 012,mfp_top,6_final,-29.4,-96.6,-100.1,0,,,,sign-off FAIL; repeated partition clock pins; VDD drop within 2.0%, VSS 3.55%; hold -21.0 ps (FF func) and -100 ps (SS shift); 5667 hold buffers (8.35%)
+013,mfp_top,5_1_grt,,,17.9,0,,,,flow view after the global-route repairs; hold margin 20 ps; slew repaired again after the timing repair (30 nets)
+013,mfp_top,6_final,-68.0,-1518.0,-369.4,0,0,5293,,sign-off FAIL; six-strap M8/M9 bump groups (VDD 1.41%, VSS 1.56%); ring tree delayed 13 buffers; 19 port registers delayed; hold -369.4 ps (SS shift) and -36.4 ps (FF func); 10170 hold buffers (14.01%)
