@@ -116,5 +116,12 @@ scan modes. The top's own paths miss as in sign-off.
 Partition
 ---------
 
-The partition's layout is that of run 012. Its sign-off with the new bench
-passes in both variants (27 checks passed each, commit 6c073be).
+The partition's layout is that of run 012. Its sign-off passes in both
+variants with the new bench (commit 6c073be) and again with the assertion
+change (commit 3d595fc)::
+
+    SIGNOFF PASS mfp_plane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS mfp_plane-shift: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's levels check was not run again after that; it needs the next full
+top sign-off run.
