@@ -75,6 +75,20 @@ if {$mode eq "flow"} {
     set_false_path -from [get_clocks clk] -through $scan_pins -to [get_clocks ring_clk]
     set_false_path -from [get_clocks ring_clk] -through $scan_pins -to [get_clocks clk]
   }
+
+  # Once the tree is built, phase 0 of the shift clocks is timed beside the
+  # functional clocks, as the scan modes define it. The ring node and the
+  # core registers then share one clock, and hold repair sees the scan hops,
+  # the configuration copy and the acknowledge between them. Created before
+  # the tree, the second clock on each mux stops the tree builder.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    create_generated_clock -name shift_clk0 -source [get_ports test_clk] -edges {1 5 9} \
+      [get_pins {u_test_ctrl/u_core_clock_mux/u_mux/B1 u_test_ctrl/u_ring_clock_mux/u_mux/B1
+                 u_test_ctrl/u_plane0_clock_mux/u_mux/B1}]
+    set_clock_uncertainty -setup 150 [get_clocks shift_clk0]
+    set_clock_uncertainty -hold 10 [get_clocks shift_clk0]
+    set_clock_groups -physically_exclusive -group {clk ring_clk} -group shift_clk0
+  }
 }
 
 # test controls
@@ -124,6 +138,44 @@ if {!$scan_mode} {
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_ring_node/u_acknowledge_sync/*]
   # synchronized crossing, no hold relation between the clocks
   set_false_path -hold -from [get_clocks clk] -to [get_cells u_ring_node/u_acknowledge_sync/*]
+
+  # Scan chains are stitched by placement, so some hops join a clk register
+  # to a ring_clk register. scan_en is held low in these modes and no
+  # register takes its SI pin, but the timer still times the hop between the
+  # two asynchronous clocks. Each direction that has such hops keeps the
+  # crossing bound.
+  foreach {launch capture} {clk ring_clk ring_clk clk} {
+    set launch_names [dict create]
+    foreach cell [all_registers -clock $launch -cells] {
+      dict set launch_names [get_full_name $cell] 1
+    }
+    set hops {}
+    foreach pin [get_pins -quiet -of_objects [all_registers -clock $capture -cells] -filter "lib_pin_name==SI"] {
+      # back through hold buffers to the register that drives the hop
+      set load $pin
+      for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction==output"]
+        if {[llength $driver] != 1} {
+          break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[dict exists $launch_names [get_full_name $cell]]} {
+          lappend hops $pin
+          break
+        }
+        set load [get_pins -quiet -of_objects $cell -filter "direction==input"]
+        if {[llength $load] != 1} {
+          break
+        }
+      }
+    }
+    if {[llength $hops]} {
+      # scan hop between the asynchronous clocks, sampled only in the scan modes
+      set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -through $hops -to [get_clocks $capture]
+      # scan hop between the asynchronous clocks, sampled only in the scan modes
+      set_false_path -hold -from [get_clocks $launch] -through $hops -to [get_clocks $capture]
+    }
+  }
 }
 
 # ports

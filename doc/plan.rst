@@ -165,12 +165,20 @@ arrival of the top's registers. This one step balances the boundary paths in
 func and bist, and keeps the four shift clocks 1.25 ns apart at both corners,
 since the same buffers and wires carry clk and the shift clocks.
 
-The ring node's flip-flops and the configuration copy exchange data and
+The ring node's flip-flops and the top's other registers exchange data and
 scan hops in the scan modes, where both take shift_clk0 through their own
 mux and tree. The ring tree is much smaller than the tree of the top's
-registers, so buffers after the ring mux delay it to the configuration
-copy's mean arrival on shift_clk0. ring_clk is asynchronous to clk, so the
-functional modes are not affected.
+registers, so buffers after the ring mux delay it to the mean arrival of the
+other registers on shift_clk0. Once the tree is built, the flow's
+constraints also define shift_clk0 on the three phase-0 muxes, so that hold
+repair sees the paths between the two trees as the scan modes time them.
+ring_clk is asynchronous to clk, so the functional modes are not affected.
+
+The tree builder can leave one long net between its upper buffers and a
+row of leaf buffers far from the clock port, as in the west column, where
+the leaf inputs saw more slew than the limit allows. Clock nets longer than
+60 um get repeaters before the partition pins, the ring tree and the port
+registers are balanced.
 
 Port budgets count from the mean clock arrival of the top's registers, and
 the port registers must stay within 50 ps of it. A port register that the
@@ -206,6 +214,12 @@ rst_n                       pin to clk                   reset synchronizer
 ring_rst_n                  pin to ring_clk              reset synchronizer
 bist_start                  pin to clk                   two-flop synchronizer
 ==========================  ===========================  =====================
+
+Scan chains are stitched by placement, so a few scan hops join a clk
+register to a ring_clk register. In func and bist scan_en is held low and
+no register takes its scan input, but the timer still times the hop between
+the two clocks. The constraints find these hops from the netlist and give
+each direction that has one the same bound as the other crossings.
 
 The shadow set is frozen from the commit write until one ring_clk cycle after
 the request falls, which is longer than the core takes to see the request

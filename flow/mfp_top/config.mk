@@ -84,16 +84,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MFP_FLOW)/mfp_top/post_cts.tcl
 export MFP_VIEWS
 export MFP_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
-# one BUFx4 driving another beside the mux, at the slow corner (run 009)
-export MFP_BALANCE_STEP_PS = 12.5
+# one BUFx4 of a chain of BUFx4, at the slow corner, read on the routed top
+# of run 013 (25.0 to 25.9 ps)
+export MFP_BALANCE_STEP_PS = 25
 # port registers over 20 ps ahead of the register mean are delayed
 export MFP_PORT_EARLY_PS = 20
 export MFP_PIN_REPEATER = BUFx12f_ASAP7_75t_L
 export MFP_PIN_REPEATER_UM = 40
+export MFP_CLOCK_WIRE_UM = 60
 export MFP_SDC_FILE = $(SDC_FILE)
-# Hold at FF read 21 ps worse after detailed routing than at global route
-# (run 012).
-export HOLD_SLACK_MARGIN = 20
+# At 20 ps the margin took the hold buffers to 14% of the cell area, most
+# of them on scan hops (run 013).
+export HOLD_SLACK_MARGIN = 10
 
 # route and final
 export POST_GLOBAL_ROUTE_TCL = $(MFP_FLOW)/mfp_top/post_grt.tcl

@@ -92,6 +92,14 @@ proc repeat_to_pin {plane} {
     $count $plane [ord::dbu_to_microns $length]]
 }
 
+# long clock wires
+# The tree builder left one 143 um net from a level-4 buffer to eleven leaf
+# buffers in the west column, whose inputs read 435 ps of slew at SS against
+# 320, and whose registers came out about 40 ps later than the flow had
+# estimated (run 013). Long clock wires get repeaters before anything is
+# balanced.
+repair_clock_nets -max_wire_length $::env(MFP_CLOCK_WIRE_UM)
+
 foreach plane {0 1 2 3} {
   repeat_to_pin $plane
 }
@@ -112,35 +120,38 @@ foreach plane {0 1 2 3} {
 estimate_parasitics -placement
 
 # ring tree
-# In the scan modes the ring node's flops and the configuration copy both
+# In the scan modes the ring node's flops and the top's other registers both
 # take shift_clk0, each through its own mux and tree. The ring tree is the
-# shorter, so the copy and the scan hops from the ring node missed hold by
-# up to 100 ps (run 012). Buffers after the ring mux delay the ring tree to
-# the copy registers' mean arrival on shift_clk0, which a probe clock on the
-# two mux inputs measures as the scan modes define it. ring_clk is
-# asynchronous to clk, so the functional modes lose nothing.
+# shorter, so scan hops and the configuration copy from the ring node missed
+# hold by up to 100 ps (run 012); balanced to the gated copy registers
+# alone, it came out 230 ps late and the acknowledge into the ring node
+# missed by 369 ps (run 013). Buffers after the ring mux now delay the ring
+# tree to the mean arrival of the other registers on shift_clk0, which a
+# probe clock on the two mux inputs measures as the scan modes define it,
+# and hold repair takes the rest with shift_clk0 in the constraints. ring_clk
+# is asynchronous to clk, so the functional modes lose nothing.
 create_generated_clock -name ring_probe -source [get_ports test_clk] -edges {1 5 9} \
   [get_pins {u_test_ctrl/u_core_clock_mux/u_mux/B1 u_test_ctrl/u_ring_clock_mux/u_mux/B1}]
 set_propagated_clock [get_clocks ring_probe]
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set ring_times {}
-set copy_times {}
+set core_times {}
 dict for {pin corners} [dict get $latencies ring_probe] {
   set time [expr {[dict get $corners $corner] * 1e12}]
   if {[dict exists $latencies ring_clk $pin]} {
     lappend ring_times $time
-  } elseif {[string match u_config_sync/* [get_full_name [$pin instance]]]} {
-    lappend copy_times $time
+  } else {
+    lappend core_times $time
   }
 }
-if {![llength $ring_times] || ![llength $copy_times]} {
-  utl::error FLW 964 "post_cts: the probe reached [llength $ring_times] ring and [llength $copy_times] copy registers"
+if {![llength $ring_times] || ![llength $core_times]} {
+  utl::error FLW 964 "post_cts: the probe reached [llength $ring_times] ring and [llength $core_times] core registers"
 }
 set ring_mean [expr {[tcl::mathop::+ {*}$ring_times] / [llength $ring_times]}]
-set copy_mean [expr {[tcl::mathop::+ {*}$copy_times] / [llength $copy_times]}]
-set count [expr {max(0, int(round(($copy_mean - $ring_mean) / $::env(MFP_BALANCE_STEP_PS))))}]
-utl::info FLW 965 [format "post_cts: shift_clk0 at %d ring registers %.1f ps, at %d copy registers %.1f ps, %d buffers" \
-  [llength $ring_times] $ring_mean [llength $copy_times] $copy_mean $count]
+set core_mean [expr {[tcl::mathop::+ {*}$core_times] / [llength $core_times]}]
+set count [expr {max(0, int(round(($core_mean - $ring_mean) / $::env(MFP_BALANCE_STEP_PS))))}]
+utl::info FLW 965 [format "post_cts: shift_clk0 at %d ring registers %.1f ps, at %d core registers %.1f ps, %d buffers" \
+  [llength $ring_times] $ring_mean [llength $core_times] $core_mean $count]
 delay_clock u_ring_clock_mux ring $count
 delete_generated_clock [get_clocks ring_probe]
 
