@@ -23,18 +23,18 @@ mfp_plane-shift,bench_shift_end_ns,21393
 mfp_plane-shift,bench_shift_start_ns,8593
 mfp_plane-shift,bench_stream_end_ns,39986
 mfp_plane-shift,bench_stream_start_ns,1988
-mfp_plane-shift,cell_area_um2,4483.58
+mfp_plane-shift,cell_area_um2,4449.1
 mfp_plane-shift,core_area_um2,19007.7
 mfp_plane-shift,die_area_um2,20219.8
 mfp_plane-shift,excepted_endpoints,0
 mfp_plane-shift,exceptions,3
-mfp_plane-shift,hold_slack_ns,0.008862
+mfp_plane-shift,hold_slack_ns,0.007203
 mfp_plane-shift,period_ns,1
-mfp_plane-shift,power_mw,6.54617
-mfp_plane-shift,setup_slack_ns,0.016006
-mfp_plane-shift,synth_cells,27769
+mfp_plane-shift,power_mw,6.52389
+mfp_plane-shift,setup_slack_ns,0.024423
+mfp_plane-shift,synth_cells,27758
 mfp_plane-shift,timed_endpoints,35536
-mfp_plane-shift,wire_length_um,194780
+mfp_plane-shift,wire_length_um,194177
 mfp_top,bench_band_fill_cycles,1
 mfp_top,bench_band_row_cycles,96
 mfp_top,bench_shift_end_ns,21393
