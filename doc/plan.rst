@@ -174,12 +174,6 @@ constraints also define shift_clk0 on the three phase-0 muxes, so that hold
 repair sees the paths between the two trees as the scan modes time them.
 ring_clk is asynchronous to clk, so the functional modes are not affected.
 
-The tree builder can leave one long net between its upper buffers and a
-row of leaf buffers far from the clock port, as in the west column, where
-the leaf inputs saw more slew than the limit allows. Clock nets longer than
-60 um get repeaters before the partition pins, the ring tree and the port
-registers are balanced.
-
 Port budgets count from the mean clock arrival of the top's registers, and
 the port registers must stay within 50 ps of it. A port register that the
 tree reaches more than 20 ps early gets a short chain of buffers at its

@@ -92,14 +92,6 @@ proc repeat_to_pin {plane} {
     $count $plane [ord::dbu_to_microns $length]]
 }
 
-# long clock wires
-# The tree builder left one 143 um net from a level-4 buffer to eleven leaf
-# buffers in the west column, whose inputs read 435 ps of slew at SS against
-# 320, and whose registers came out about 40 ps later than the flow had
-# estimated (run 013). Long clock wires get repeaters before anything is
-# balanced.
-repair_clock_nets -max_wire_length $::env(MFP_CLOCK_WIRE_UM)
-
 foreach plane {0 1 2 3} {
   repeat_to_pin $plane
 }
