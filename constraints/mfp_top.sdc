@@ -75,20 +75,6 @@ if {$mode eq "flow"} {
     set_false_path -from [get_clocks clk] -through $scan_pins -to [get_clocks ring_clk]
     set_false_path -from [get_clocks ring_clk] -through $scan_pins -to [get_clocks clk]
   }
-
-  # Once the tree is built, phase 0 of the shift clocks is timed beside the
-  # functional clocks, as the scan modes define it. The ring node and the
-  # core registers then share one clock, and hold repair sees the scan hops,
-  # the configuration copy and the acknowledge between them. Created before
-  # the tree, the second clock on each mux stops the tree builder.
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    create_generated_clock -name shift_clk0 -source [get_ports test_clk] -edges {1 5 9} \
-      [get_pins {u_test_ctrl/u_core_clock_mux/u_mux/B1 u_test_ctrl/u_ring_clock_mux/u_mux/B1
-                 u_test_ctrl/u_plane0_clock_mux/u_mux/B1}]
-    set_clock_uncertainty -setup 150 [get_clocks shift_clk0]
-    set_clock_uncertainty -hold 10 [get_clocks shift_clk0]
-    set_clock_groups -physically_exclusive -group {clk ring_clk} -group shift_clk0
-  }
 }
 
 # test controls

@@ -169,10 +169,8 @@ The ring node's flip-flops and the top's other registers exchange data and
 scan hops in the scan modes, where both take shift_clk0 through their own
 mux and tree. The ring tree is much smaller than the tree of the top's
 registers, so buffers after the ring mux delay it to the mean arrival of the
-other registers on shift_clk0. Once the tree is built, the flow's
-constraints also define shift_clk0 on the three phase-0 muxes, so that hold
-repair sees the paths between the two trees as the scan modes time them.
-ring_clk is asynchronous to clk, so the functional modes are not affected.
+other registers on shift_clk0. ring_clk is asynchronous to clk, so the
+functional modes are not affected.
 
 Port budgets count from the mean clock arrival of the top's registers, and
 the port registers must stay within 50 ps of it. A port register that the

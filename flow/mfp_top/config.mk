@@ -91,7 +91,6 @@ export MFP_BALANCE_STEP_PS = 25
 export MFP_PORT_EARLY_PS = 20
 export MFP_PIN_REPEATER = BUFx12f_ASAP7_75t_L
 export MFP_PIN_REPEATER_UM = 40
-export MFP_CLOCK_WIRE_UM = 60
 export MFP_SDC_FILE = $(SDC_FILE)
 # At 20 ps the margin took the hold buffers to 14% of the cell area, most
 # of them on scan hops (run 013).

@@ -119,9 +119,8 @@ estimate_parasitics -placement
 # alone, it came out 230 ps late and the acknowledge into the ring node
 # missed by 369 ps (run 013). Buffers after the ring mux now delay the ring
 # tree to the mean arrival of the other registers on shift_clk0, which a
-# probe clock on the two mux inputs measures as the scan modes define it,
-# and hold repair takes the rest with shift_clk0 in the constraints. ring_clk
-# is asynchronous to clk, so the functional modes lose nothing.
+# probe clock on the two mux inputs measures as the scan modes define it.
+# ring_clk is asynchronous to clk, so the functional modes lose nothing.
 create_generated_clock -name ring_probe -source [get_ports test_clk] -edges {1 5 9} \
   [get_pins {u_test_ctrl/u_core_clock_mux/u_mux/B1 u_test_ctrl/u_ring_clock_mux/u_mux/B1}]
 set_propagated_clock [get_clocks ring_probe]
