@@ -261,24 +261,18 @@ flow-ci:
 
 # Threshold-voltage ECO on the routed database, written as its own variant
 # (results/asap7/LEVEL/eco), whose final report and GDS the stock steps
-# make. The top then takes a buffer ECO for slew and hold, routed again in
-# place. It runs again when the routed database or a script changes.
+# make. It runs again when the routed database or the script changes.
 ECO_MARGIN_PS ?= 15
 ECO_HOLD_PS ?= 5
-ECO_SLEW_MARGIN ?= 10
-ECO_HOLD_MARGIN_PS ?= 5
 eco_results = $(FLOW_BUILD)/results/asap7/$(1)/eco
 define eco_stage
 	mkdir -p $(call eco_results,$(1))
-	digest=$$(cat $(call results,$(1))/stamp.final $(MFP_ROOT)/flow/eco.tcl $(3) | sha256sum | cut -d' ' -f1); \
+	digest=$$(cat $(call results,$(1))/stamp.final $(MFP_ROOT)/flow/eco.tcl | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(call eco_results,$(1))/stamp.eco 2>/dev/null)" != "$$digest" ] || \
 	   [ ! -f $(call eco_results,$(1))/6_final.gds ]; then \
 	  rm -f $(call eco_results,$(1))/* && \
 	  MFP_ECO_RESULTS=$(call eco_results,$(1)) MFP_ECO_MARGIN_PS=$(ECO_MARGIN_PS) MFP_ECO_HOLD_PS=$(ECO_HOLD_PS) \
 	    $(call run,$(1),$(2),eco.tcl,eco) && \
-	  $(foreach script,$(3),MFP_ECO_SPEF=$(call results,$(1))/6_final.spef MFP_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	    MFP_ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
-	    RUN_SCRIPT=$(script) RUN_LOG_NAME_STEM=$(basename $(notdir $(script))) &&) \
 	  $(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report && \
 	  $(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-gds && \
 	  echo "$$digest" > $(call eco_results,$(1))/stamp.eco; \
@@ -290,7 +284,7 @@ plane-eco: plane-final
 	$(call eco_stage,mfp_plane,$(PLANE_CPUS))
 
 top-eco: top-final
-	$(call eco_stage,mfp_top,$(TOP_CPUS),$(MFP_ROOT)/flow/eco_route.tcl)
+	$(call eco_stage,mfp_top,$(TOP_CPUS))
 
 # Feed points of the top's drop analysis, under each bump of the 50 um
 # checkerboard, generated from the layout and committed.
