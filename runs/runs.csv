@@ -35,3 +35,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 012,mfp_top,6_final,-29.4,-96.6,-100.1,0,,,,sign-off FAIL; repeated partition clock pins; VDD drop within 2.0%, VSS 3.55%; hold -21.0 ps (FF func) and -100 ps (SS shift); 5667 hold buffers (8.35%)
 013,mfp_top,5_1_grt,,,17.9,0,,,,flow view after the global-route repairs; hold margin 20 ps; slew repaired again after the timing repair (30 nets)
 013,mfp_top,6_final,-68.0,-1518.0,-369.4,0,0,5293,,sign-off FAIL; six-strap M8/M9 bump groups (VDD 1.41%, VSS 1.56%); ring tree delayed 13 buffers; 19 port registers delayed; hold -369.4 ps (SS shift) and -36.4 ps (FF func); 10170 hold buffers (14.01%)
+014,mfp_plane,6_final,24.4,0,7.2,0,0,4449,53.6,sign-off PASS in both variants after a rebuild from an empty build folder; 3159 hold buffers (5.18%); SLVT 15.39%
+014,mfp_top,4_1_cts,,,-384.9,,,,,first try: repeaters on clock nets over 60 um after the tree; 11043 hold endpoints at the tree stage; stopped
+014,mfp_top,4_1_cts,,,-366.5,,,,,second try: shift_clk0 timed in the flow after the tree; 10976 hold endpoints at the tree stage; stopped
+014,mfp_top,6_final,-30.9,-283.5,-170.2,0,0,5037,,sign-off FAIL; ring tree balanced to all registers at 25 ps a buffer; hold margin 10 ps; hold -170.2 ps (SS shift) and -4.9 ps (FF func); port skew 54.3 ps at FF; 5518 hold buffers (8.11%)
