@@ -136,12 +136,18 @@ if {!$scan_mode} {
       dict set launch_names [get_full_name $cell] 1
     }
     set hops {}
+    set port_hops {}
     foreach pin [get_pins -quiet -of_objects [all_registers -clock $capture -cells] -filter "lib_pin_name==SI"] {
       # back through hold buffers to the register that drives the hop
       set load $pin
       for {set depth 0} {$depth < 32} {incr depth} {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction==output"]
         if {[llength $driver] != 1} {
+          # a top chain that starts in the ring node, whose port counts from clk
+          set port [get_ports -quiet -of_objects [get_nets -of_objects $load]]
+          if {$launch eq "clk" && [llength $port] == 1 && [string match scan_in* [get_full_name $port]]} {
+            lappend port_hops $pin
+          }
           break
         }
         set cell [get_cells -of_objects $driver]
@@ -157,9 +163,15 @@ if {!$scan_mode} {
     }
     if {[llength $hops]} {
       # scan hop between the asynchronous clocks, sampled only in the scan modes
-      set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -through $hops -to [get_clocks $capture]
+      set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to $hops
       # scan hop between the asynchronous clocks, sampled only in the scan modes
-      set_false_path -hold -from [get_clocks $launch] -through $hops -to [get_clocks $capture]
+      set_false_path -hold -from [get_clocks $launch] -to $hops
+    }
+    if {[llength $port_hops]} {
+      # scan input on the clk budget into a ring_clk register, sampled only in the scan modes
+      set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*] -to $port_hops
+      # scan input on the clk budget into a ring_clk register, sampled only in the scan modes
+      set_false_path -hold -from [get_ports scan_in*] -to $port_hops
     }
   }
 }
@@ -234,7 +246,7 @@ for {set chain 0} {$chain < 46} {incr chain} {
 }
 if {$mode in {func bist}} {
   # scan_en is held low, so no scan flop takes scan_in
-  set_false_path -from [get_ports scan_in*]
+  set_false_path -from [get_ports scan_in*] -to [get_clocks $core_clock]
   # the tester reads scan_out only in the scan modes, and nothing else samples it
   set_false_path -to [get_ports scan_out*]
 }

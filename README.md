@@ -9,17 +9,18 @@ AXI4-Stream. It is one top level, `mfp_top`, holding four copies of one
 hardened partition, `mfp_plane`, with 40 SRAM macros in all.
 
 The design is **not signed off**. The partition gives SIGNOFF PASS in both
-variants (layout of run 012). The top, rebuilt in run 013, routes with no
-violation, meets the IR limit on both rails in both workloads and passes the
-structure, crossing, equivalence, LVS, DRC, grid, bench, coverage and
-mutant checks, but gives SIGNOFF FAIL: hold in every mode (-369 ps at SS in
-shift and capture, between the configuration copy's commit flops and the
-ring node's synchronizer; -36 ps at FF in func), setup at the s_axis inputs
-(-68 ps), port skew, slew at clock leaf buffers and the hold-buffer share
-(14.0%). Each stands in `signoff/pending` with its figure. RTL freeze is
-declared at commit 3d595fc (see the plan, section RTL freeze).
+variants, rebuilt from an empty build folder in run 014. The top, rebuilt in
+run 014, routes with no violation, meets the IR limit on both rails in both
+workloads and passes the gate-level, levels, structure, crossing,
+equivalence, LVS, DRC, grid, bench, coverage and mutant checks, but gives
+SIGNOFF FAIL: hold in the scan modes (-170 ps at SS, from the configuration
+copy's acknowledge flop into the ring node's synchronizer), setup at the
+s_axis inputs (-30.9 ps at SS), hold on 19 scan hops at FF (-4.9 ps), port
+skew at FF (54.3 ps against 50), slew in the west column and the hold-buffer
+share (8.11%). Each stands in `signoff/pending` with its figure. RTL freeze
+is declared at commit 3d595fc (see the plan, section RTL freeze).
 
-![mfp_top routed with its four partitions, run 013](runs/top-6_final.png)
+![mfp_top routed with its four partitions, run 014](runs/top-6_final.png)
 
 ## Targets and results
 
@@ -29,22 +30,22 @@ command recorded.
 
 | Target | Required | Measured | From |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +16.0 ps (SS), hold +8.9 ps (FF) | run 012 layout, signed off again in run 013 |
-| core clock, top | 1.0 GHz | sign-off setup -68.0 ps (SS, s_axis inputs); hold -36.4 ps (FF, func) and -369.4 ps (SS, shift) (**open**) | run 013 |
+| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +24.4 ps (SS), hold +7.2 ps (FF) | run 014 |
+| core clock, top | 1.0 GHz | sign-off setup -30.9 ps (SS, s_axis inputs); hold -4.9 ps (FF, func) and -170.2 ps (SS, shift) (**open**) | run 014 |
 | band row, four planes | at most 96 cycles | 96.00 | bench, test=workload |
 | band fill | at most 10,000 cycles | 1 | bench, test=workload |
-| cells, partition | about 27,000 | 27,769 at synthesis | run 012 |
-| cells, top | about 18,000 | 29,535 at synthesis, 40,868 in the final layout with 10,170 hold buffers (within the size limit) | run 013 |
-| macros placed | 40 | 32 SRAMs and 8 register files | run 013 |
-| partition utilization | 54% | 53.8% in the final layout | run 012 |
-| top channels | at most 12 um | within 12 um (floorplan check on the final top, 377,854 checks) | run 013 |
-| SLVT cells | at most 32% | 15.09% (partition), 0% (top) | runs 012, 013 |
-| hold buffers | under 8% of cell area | 5.88% (partition), 14.01% (top, **open**), final layouts | runs 012, 013 |
-| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 013 |
-| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1212.2 to 1302.1 ps (SS), 1234.8 to 1277.4 ps (FF), routed top | run 013 |
-| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.254% at 25.2 mW; top 1.41% (VDD) and 1.56% (VSS) at 122.8 mW | runs 012, 013 |
-| static IR drop, shift | as functional | partition 0.062% at 6.5 mW; top 0.42% (VDD) and 0.50% (VSS) at 34.1 mW | runs 012, 013 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL | run 013 |
+| cells, partition | about 27,000 | 27,758 at synthesis | run 014 |
+| cells, top | about 18,000 | 29,547 at synthesis, 5,518 hold buffers in the final layout (within the size limit) | run 014 |
+| macros placed | 40 | 32 SRAMs and 8 register files | run 014 |
+| partition utilization | 54% | 53.6% in the final layout | run 014 |
+| top channels | at most 12 um | within 12 um (floorplan check on the final top, 374,930 checks) | run 014 |
+| SLVT cells | at most 32% | 15.39% (partition), 0% (top) | run 014 |
+| hold buffers | under 8% of cell area | 5.18% (partition), 8.11% (top, **open**), final layouts | run 014 |
+| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 014 |
+| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1171.3 to 1308.5 ps (SS), 1221.3 to 1273.4 ps (FF), routed top | run 014 |
+| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW; top 1.42% (VDD) and 1.56% (VSS) at 122.1 mW | run 014 |
+| static IR drop, shift | as functional | partition 0.062% at 6.5 mW; top 0.41% (VDD) and 0.42% (VSS) at 33.7 mW | run 014 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL | run 014 |
 
 ## Status
 
@@ -56,35 +57,33 @@ layouts to GDS with a timing ECO stage, the shift-workload variants of both
 sign-off configurations, the top's grid (drop within 2.0% on both rails and
 in both workloads), the scan flush through all 46 chains, the shift stagger,
 channel, utilization and SLVT targets on the final layouts, and flat timing
-inside the partitions and across every boundary (R18's 50 ps of capture
-margin met).
+inside the partitions and across the boundaries in func and bist and at SS
+in the scan modes (R18's 50 ps of capture margin met).
 
-Run 013 rebuilt the top and ran `signoff run` in full on both variants; the
-record is `runs/013-grid-and-ring-tree.rst`. Open, each in `signoff/pending`
-with its figure:
+Run 014 rebuilt both levels from an empty build folder and ran
+`signoff run` in full on the top's two variants and the partition's; the
+record is `runs/014-tree-and-hold-repair.rst`. Open, each in
+`signoff/pending` with its figure:
 
-- top hold in the scan modes: the ring tree is now delayed to the
-  configuration copy's gated registers, which leaves it about 300 ps behind
-  the ungated commit flops, so the acknowledge path into the ring node's
-  synchronizer misses by 369 ps at SS (20 endpoints);
-- top hold at FF in func and bist (-36.4 ps, s_axis inputs into the ingress
-  registers) and at SS on two clk to ring_clk scan hops (-50 ps);
-- top setup at the s_axis inputs (-68 ps), where the 20 ps hold margin put
-  hold buffers on the input paths;
-- port skew (110 ps at SS against 50): the delay chains put on the early port
-  registers overshoot;
-- slew at the inputs of clock leaf buffers (up to 460 ps at FF) and on one
-  broadcast net;
-- hold buffers at 14.01% of the top's cell area, about 4,000 of them on scan
-  inputs;
-- the clk to ring_clk scan hops in func and bist, which the crossing check
-  calls unbounded; listed as a fault of the command after run 012, but run
-  013 times a hold path through an SI pin between these clocks, so the bound
-  is to be written again;
-- the top's gate-level runs from a random start and the levels check, which
-  need a full top sign-off run on commit 3d595fc (its gate-level check alone
-  passes 24 of 24 on the run 013 layout);
-- flat timing of the top's own paths, which miss as in sign-off.
+- top hold in the scan modes (-170.2 ps at SS, 17 endpoints): the ring
+  mux's phase-0 input is reached through two repeaters about 190 ps after
+  the core mux's, and the ring tree was balanced at placement estimates
+  without them;
+- top setup at the s_axis inputs (-30.9 ps at SS, 33 endpoints);
+- top hold at FF in func and bist on 19 scan hops (-4.9 ps);
+- port skew at FF (54.3 ps against 50; SS and TT pass);
+- slew in the west column (26 pins at SS, worst 443 ps on a broadcast net)
+  and at the inputs of the clock leaf buffers there;
+- hold buffers at 8.11% of the top's cell area;
+- flat timing: the top's own paths as above, and boundary hold at FF in the
+  scan modes (-10.3 ps, scan_in[43] into u_plane3).
+
+The scan-hop bound between clk and ring_clk in func and bist is now written
+to the SI pins as endpoints, and a scan input that feeds a ring_clk register
+gets the same bound. On the run 014 layout, `signoff run --only
+exceptions,constrained` with these constraints passes; the full sign-off
+run was made with the earlier form, in which two exceptions matched no path
+and the crossing check called one path into the ring node unbounded.
 
 Known weaknesses: partition mutants that survive because the behaviour they
 change is not visible at the ports as the specification stands (an SRAM
@@ -96,7 +95,11 @@ cleared counter holds their shift clocks high (harmless for shift, to be
 known for ATPG set-up); the scan flush is a zero-delay connectivity and
 phase check, not a timing check; the flow repairs hold against the
 functional clocks only, so hold between the ring node and the configuration
-logic in the scan modes is set by the ring tree's balancing alone.
+logic in the scan modes is set by the ring tree's balancing alone. With
+shift_clk0 timed in the flow, the flow's timer put 165 ps between the early
+and late arrivals at the shift-clock counter's output and credited no
+reconvergence pessimism there, which sign-off's timer does (30 ps); the
+cause was not found (run 014).
 
 ## Layout of the repository
 
