@@ -211,7 +211,9 @@ Scan chains are stitched by placement, so a few scan hops join a clk
 register to a ring_clk register. In func and bist scan_en is held low and
 no register takes its scan input, but the timer still times the hop between
 the two clocks. The constraints find these hops from the netlist and give
-each direction that has one the same bound as the other crossings.
+each direction that has one the same bound as the other crossings. A top
+chain can also start in the ring node, and its scan input, which counts from
+clk, then gets the same bound into that first register.
 
 The shadow set is frozen from the commit write until one ring_clk cycle after
 the request falls, which is longer than the core takes to see the request
