@@ -167,10 +167,19 @@ since the same buffers and wires carry clk and the shift clocks.
 
 The ring node's flip-flops and the top's other registers exchange data and
 scan hops in the scan modes, where both take shift_clk0 through their own
-mux and tree. The ring tree is much smaller than the tree of the top's
-registers, so buffers after the ring mux delay it to the mean arrival of the
-other registers on shift_clk0. ring_clk is asynchronous to clk, so the
+mux and tree. The ring mux stands at the ring node in the west column, about
+200 um from the Johnson counter. The wire from the counter's phase 0 to the
+mux gets BUFx12f repeaters every 40 um right after the tree is built, and no
+later repair buffers it again, so that the ring tree is balanced with that
+wire's delay in it. The ring tree is much smaller than the tree of the top's
+registers, so buffers after the ring mux then delay it to the mean arrival of
+the other registers on shift_clk0. ring_clk is asynchronous to clk, so the
 functional modes are not affected.
+
+A tree net whose loads see more than 150 ps of slew at the slow corner, at
+placement estimates, gets a clone of its driver, fed from the same net and
+placed among half of its loads. A clone adds no stage to the branch, where a
+repeater would.
 
 Port budgets count from the mean clock arrival of the top's registers, and
 the port registers must stay within 50 ps of it. A port register that the

@@ -261,18 +261,43 @@ flow-ci:
 
 # Threshold-voltage ECO on the routed database, written as its own variant
 # (results/asap7/LEVEL/eco), whose final report and GDS the stock steps
-# make. It runs again when the routed database or the script changes.
+# make. At the top a buffer ECO follows (flow/eco_route.tcl); when its
+# detailed routing stops on pins without access (DRT-1231), the wires of
+# those pins' nets come off and it routes again, three times at most. The
+# stage runs again when the routed database or a script changes.
 ECO_MARGIN_PS ?= 15
 ECO_HOLD_PS ?= 5
+ECO_SETUP_PS ?= 10
+ECO_HOLD_MARGIN_PS ?= 8
+ECO_SLEW_MARGIN ?= 20
+ECO_PORT_SKEW_PS ?= 45
 eco_results = $(FLOW_BUILD)/results/asap7/$(1)/eco
+eco_logs = $(FLOW_BUILD)/logs/asap7/$(1)/eco
+eco_route_env = MFP_ECO_SPEF=$(call results,$(1))/6_final.spef MFP_ECO_SETUP_PS=$(ECO_SETUP_PS) \
+  MFP_ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) MFP_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  MFP_ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) MFP_ECO_FREE_PINS=$(call eco_results,$(1))/free_pins.txt
+define eco_route
+	rm -f $(call eco_logs,$(1))/eco_route*.log; \
+	$(call eco_route_env,$(1)) MFP_ECO_STEP=edit $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(MFP_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route; status=$$?; \
+	for try in 1 2 3; do \
+	  [ $$status -eq 0 ] && break; \
+	  grep -ho 'DRT-1231\] Pin [^ ]* does not have access point' $(call eco_logs,$(1))/eco_route*.log | \
+	    cut -d' ' -f3 | sort -u > $(call eco_results,$(1))/free_pins.txt; \
+	  [ -s $(call eco_results,$(1))/free_pins.txt ] || break; \
+	  $(call eco_route_env,$(1)) MFP_ECO_STEP=retry $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(MFP_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_retry$$try; status=$$?; \
+	done; [ $$status -eq 0 ]
+endef
 define eco_stage
 	mkdir -p $(call eco_results,$(1))
-	digest=$$(cat $(call results,$(1))/stamp.final $(MFP_ROOT)/flow/eco.tcl | sha256sum | cut -d' ' -f1); \
+	digest=$$(cat $(call results,$(1))/stamp.final $(MFP_ROOT)/flow/eco.tcl $(3) | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(call eco_results,$(1))/stamp.eco 2>/dev/null)" != "$$digest" ] || \
 	   [ ! -f $(call eco_results,$(1))/6_final.gds ]; then \
 	  rm -f $(call eco_results,$(1))/* && \
 	  MFP_ECO_RESULTS=$(call eco_results,$(1)) MFP_ECO_MARGIN_PS=$(ECO_MARGIN_PS) MFP_ECO_HOLD_PS=$(ECO_HOLD_PS) \
 	    $(call run,$(1),$(2),eco.tcl,eco) && \
+	  $(if $(3),{ $(call eco_route,$(1),$(2)); } &&) \
 	  $(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report && \
 	  $(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-gds && \
 	  echo "$$digest" > $(call eco_results,$(1))/stamp.eco; \
@@ -284,7 +309,7 @@ plane-eco: plane-final
 	$(call eco_stage,mfp_plane,$(PLANE_CPUS))
 
 top-eco: top-final
-	$(call eco_stage,mfp_top,$(TOP_CPUS))
+	$(call eco_stage,mfp_top,$(TOP_CPUS),$(MFP_ROOT)/flow/eco_route.tcl)
 
 # Feed points of the top's drop analysis, under each bump of the 50 um
 # checkerboard, generated from the layout and committed.

@@ -41,20 +41,23 @@ proc delay_clock {mux prefix count} {
   }
 }
 
-# Repeaters from each mux to its partition's clock pin, along the channel
-# that the mux stands in and then under the partition's south edge. With
-# the delay buffers alone beside the mux, one BUFx4 drove 160 um of wire
-# and the pin saw 318 ps of slew at FF (run 011).
-proc repeat_to_pin {plane} {
+# A chain of repeaters from the cell that drives load_iterm to that pin,
+# along an upright then a level leg; load_iterm alone hangs on the last one.
+proc repeat_to_load {load_iterm prefix end_x end_y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(MFP_PIN_REPEATER)]
   set spacing [ord::microns_to_dbu $::env(MFP_PIN_REPEATER_UM)]
-  set mux [$block findInst u_test_ctrl/u_plane${plane}_clock_mux/u_mux]
-  set output [$mux findITerm Y]
-  lassign [$mux getLocation] start_x start_y
-  set pin_box [[[$block findInst u_plane$plane] findITerm clk] getBBox]
-  set end_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set end_y [expr {[$pin_box yMin] - [ord::microns_to_dbu 3.0]}]
+  set source_net [$load_iterm getNet]
+  set source NULL
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq "NULL"} {
+    utl::error FLW 968 "post_cts: no cell drives [[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]"
+  }
+  lassign [$source getLocation] start_x start_y
 
   # points every spacing along the vertical then the horizontal leg
   set vertical [expr {abs($end_y - $start_y)}]
@@ -72,28 +75,151 @@ proc repeat_to_pin {plane} {
     }
   }
 
-  # the last repeater drives the pin, the first is driven by the mux
-  set pin_net [$output getNet]
-  set load_net $pin_net
+  # the last repeater drives the pin, the first hangs on the source's net
+  $load_iterm disconnect
+  set load_net [odb::dbNet_create $block "${prefix}_[llength [$block getInsts]]_load"]
+  $load_net setSigType [$source_net getSigType]
+  $load_iterm connect $load_net
+  set cells {}
   foreach point [lreverse $points] {
-    set name "u_plane${plane}_clock_repeater_[llength [$block getInsts]]"
+    set name "${prefix}_[llength [$block getInsts]]"
     set repeater [odb::dbInst_create $block $master $name]
     $repeater setLocation {*}$point
     $repeater setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
     [$repeater findITerm Y] connect $load_net
-    [$repeater findITerm A] connect $net
-    set load_net $net
+    lappend cells $repeater
+    if {[llength $cells] == $count} {
+      [$repeater findITerm A] connect $source_net
+    } else {
+      set load_net [odb::dbNet_create $block ${name}_net]
+      $load_net setSigType [$source_net getSigType]
+      [$repeater findITerm A] connect $load_net
+    }
   }
-  $output disconnect
-  $output connect $load_net
-  utl::info FLW 963 [format "post_cts: %d repeaters from the mux to u_plane%d/clk over %.1f um" \
-    $count $plane [ord::dbu_to_microns $length]]
+  utl::info FLW 963 [format "post_cts: %d repeaters from %s to %s/%s over %.1f um" $count [$source getName] \
+    [[$load_iterm getInst] getName] [[$load_iterm getMTerm] getName] [ord::dbu_to_microns $length]]
+  return $cells
 }
 
+# Repeaters from each mux to its partition's clock pin, along the channel
+# that the mux stands in and then under the partition's south edge. With
+# the delay buffers alone beside the mux, one BUFx4 drove 160 um of wire
+# and the pin saw 318 ps of slew at FF (run 011).
 foreach plane {0 1 2 3} {
-  repeat_to_pin $plane
+  set pin [[$block findInst u_plane$plane] findITerm clk]
+  set pin_box [$pin getBBox]
+  repeat_to_load $pin u_plane${plane}_clock_repeater \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - [ord::microns_to_dbu 3.0]}]
+}
+
+# ring phase trunk
+# Global placement pulls the ring mux to the ring node in the west column,
+# 175 um from the Johnson counter. The flow has no shift clock, so the
+# repair at global route buffered the phase-0 wire to the mux's B1 pin as a
+# data net after the ring tree had been balanced, and the ring node's
+# registers took shift_clk0 about 250 ps after the acknowledge flop at SS
+# (run 014). The wire gets its repeaters here, before the ring tree is
+# balanced, and no later repair buffers their nets.
+set ring_phase [[$block findInst u_test_ctrl/u_ring_clock_mux/u_mux] findITerm B1]
+lassign [[$ring_phase getInst] getLocation] ring_x ring_y
+foreach cell [repeat_to_load $ring_phase ring_phase_repeater $ring_x $ring_y] {
+  [[$cell findITerm Y] getNet] setDoNotTouch 1
+}
+
+# clock driver clones
+# A tree buffer in the west column drove thirteen leaf buffers over about
+# 250 um of M4 and M5; their inputs saw up to 386 ps of slew against 320,
+# and the leaves' own delay rose from 30 to 150 ps, which put their
+# registers up to 120 ps after the mean (run 014). Repeating such nets
+# added a stage to one branch and unbalanced the tree (run 014, first try).
+# A clone of the driver, fed from the same net and placed among half of the
+# loads, adds no stage: each half gets a short wire. Nets whose loads see
+# more than clock_slew_ps at the slow corner, at placement estimates, are
+# split, the loads cut in two along the longer side of their box, until
+# none is left or after three rounds.
+set clock_slew_ps 150.0
+proc clock_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc clone_driver {driver net} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+  set input_net [[$driver findITerm A] getNet]
+  set name "[$driver getName]_clone_[llength [$block getInsts]]"
+  set clone [odb::dbInst_create $block [$driver getMaster] $name]
+  set clone_net [odb::dbNet_create $block ${name}_net]
+  $clone_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $clone_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$clone findITerm A] connect $input_net
+  [$clone findITerm Y] connect $clone_net
+  foreach load [lindex $groups 1] {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  foreach cell [list $driver $clone] group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 3} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set slew [clock_load_slew $net]
+    if {$slew > $clock_slew_ps} {
+      utl::info FLW 969 [format "post_cts: %s, %d loads at up to %.1f ps, cloned" [$driver getName] \
+        [expr {[llength [$net getITerms]] - 1}] $slew]
+      clone_driver $driver $net
+      incr split
+    }
+  }
+  utl::info FLW 970 "post_cts: round $round, $split clock drivers cloned"
+  if {!$split} {
+    break
+  }
 }
 
 estimate_parasitics -placement
