@@ -1,6 +1,6 @@
 # Buffer ECO on the routed database, after the threshold-voltage swaps, in
-# the flow's constraints at the slow and the fast corner, against the
-# parasitics extracted from the routed layout.
+# the flow's constraints (flow mode) at the slow and the fast corner,
+# against the parasitics extracted from the routed layout.
 #
 # MFP_ECO_STEP=edit makes the edits, routes the changed nets globally and
 # writes eco_grt.odb before detailed routing. Detailed routing on a routed
@@ -18,13 +18,27 @@
 #   loses the hold buffers next to its port, one at a time, while its hold
 #   slack stays over MFP_ECO_HOLD_MARGIN_PS with the buffer's slow-corner
 #   delay taken off;
-# - slew repair, then hold repair to MFP_ECO_HOLD_MARGIN_PS.
+# - shift-mode hold: a chain of hold buffers at each endpoint that
+#   flow/eco_scan_hold.tcl found under MFP_ECO_HOLD_MARGIN_PS in shift mode;
+# - slew repair, setup repair that removes no buffer, then hold repair to
+#   MFP_ECO_HOLD_MARGIN_PS.
 # Unchanged cells stay where they are; only new and resized cells move, and
 # only the nets that touch them are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(MFP_ECO_STEP)
 if {$step eq "edit"} {
-  load_design 6_1_fill.odb 6_1_fill.sdc
+  # The project's constraints are read again, not the copy written after
+  # the tree: their port budgets count from the routed tree's mean arrival,
+  # as in sign-off.
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/6_1_fill.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(MFP_ECO_SPEF)
+  }
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(MFP_SDC_FILE)
 } elseif {$step eq "retry"} {
   load_design eco_grt.odb 6_1_fill.sdc
 } else {
@@ -32,6 +46,9 @@ if {$step eq "edit"} {
 }
 
 set block [ord::get_db_block]
+# the stock steps set it themselves; without it repair takes the HB delay
+# cells, which the project does not use
+set_dont_use $::env(DONT_USE_CELLS)
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -98,11 +115,6 @@ proc free_pins {file} {
 }
 
 if {$step eq "edit"} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(MFP_ECO_SPEF)
-  }
-  source /opt/signoff/sdc.tcl
   set_propagated_clock [all_clocks]
 
   set masters [dict create]
@@ -191,7 +203,56 @@ if {$step eq "edit"} {
   }
   utl::info FLW 985 "eco_route: $removed hold buffers taken off the video inputs"
 
+  # shift-mode hold
+  # flow/eco_scan_hold.tcl lists, a corner a session, the endpoints that
+  # shift mode takes under the margin. Each gets a chain of hold buffers
+  # at its pin, counted with the smallest delay that such a buffer showed
+  # on the routed top of run 014 (34 ps at SS, 15 ps at FF, taken as 30 and
+  # 15), while the pin's setup slack in these constraints stays over the
+  # setup floor plus one buffer's slow delay.
+  set step_ps [dict create slow 30.0 fast 15.0]
+  set needs [dict create]
+  foreach corner {slow fast} {
+    set input [open $::env(MFP_ECO_SCAN_HOLD)_$corner.txt]
+    foreach line [split [string trim [read $input]] \n] {
+      if {[string trim $line] eq ""} {
+        continue
+      }
+      # split, not a list: the names hold backslashes
+      lassign [split [string trim $line] " "] inst_name pin_name slack
+      set count [expr {int(ceil(($::env(MFP_ECO_HOLD_MARGIN_PS) - $slack) / [dict get $step_ps $corner]))}]
+      set key [list $inst_name $pin_name]
+      if {![dict exists $needs $key] || [dict get $needs $key] < $count} {
+        dict set needs $key $count
+      }
+    }
+    close $input
+  }
+  set inserted 0
+  set held_back 0
+  set index 0
+  dict for {key count} $needs {
+    lassign $key inst_name pin_name
+    if {[$block findInst $inst_name] eq "NULL"} {
+      utl::error FLW 988 "eco_route: no instance $inst_name"
+    }
+    set pin [sta::find_pin "$inst_name/$pin_name"]
+    for {set added 0} {$added < $count} {incr added} {
+      if {[get_property $pin slack_max] < $::env(MFP_ECO_SETUP_PS) + 60.0} {
+        incr held_back
+        break
+      }
+      incr index
+      insert_buffer -buffer_cell $::env(MFP_ECO_HOLD_BUFFER) -load_pins [list $pin] \
+        -buffer_name eco_hold$index -net_name eco_hold_net$index
+      incr inserted
+    }
+  }
+  utl::info FLW 989 "eco_route: $inserted hold buffers at [dict size $needs] shift-mode endpoints, $held_back chains cut short by setup"
+
   repair_design -slew_margin $::env(MFP_ECO_SLEW_MARGIN)
+  # setup first, keeping the hold buffers; hold repair then keeps setup
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100
   repair_timing -hold -hold_margin $::env(MFP_ECO_HOLD_MARGIN_PS)
   utl::info FLW 986 [format "eco_route: setup %.1f ps, hold %.1f ps at placement of the new cells" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]

@@ -271,13 +271,20 @@ ECO_SETUP_PS ?= 10
 ECO_HOLD_MARGIN_PS ?= 8
 ECO_SLEW_MARGIN ?= 20
 ECO_PORT_SKEW_PS ?= 45
+ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 eco_results = $(FLOW_BUILD)/results/asap7/$(1)/eco
 eco_logs = $(FLOW_BUILD)/logs/asap7/$(1)/eco
 eco_route_env = MFP_ECO_SPEF=$(call results,$(1))/6_final.spef MFP_ECO_SETUP_PS=$(ECO_SETUP_PS) \
   MFP_ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) MFP_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  MFP_ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) MFP_ECO_FREE_PINS=$(call eco_results,$(1))/free_pins.txt
+  MFP_ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) MFP_ECO_FREE_PINS=$(call eco_results,$(1))/free_pins.txt \
+  MFP_ECO_SCAN_HOLD=$(call eco_results,$(1))/scan_hold MFP_ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+  MFP_SEQ_LIBS=$(SEQ_LIBS)
 define eco_route
 	rm -f $(call eco_logs,$(1))/eco_route*.log; \
+	for corner in slow fast; do \
+	  $(call eco_route_env,$(1)) $(call orfs,$(1),$(2)) FLOW_VARIANT=eco CORNERS=$$corner run \
+	    RUN_SCRIPT=$(MFP_ROOT)/flow/eco_scan_hold.tcl RUN_LOG_NAME_STEM=eco_scan_hold_$$corner || exit 1; \
+	done; \
 	$(call eco_route_env,$(1)) MFP_ECO_STEP=edit $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(MFP_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route; status=$$?; \
 	for try in 1 2 3; do \
@@ -291,7 +298,7 @@ define eco_route
 endef
 define eco_stage
 	mkdir -p $(call eco_results,$(1))
-	digest=$$(cat $(call results,$(1))/stamp.final $(MFP_ROOT)/flow/eco.tcl $(3) | sha256sum | cut -d' ' -f1); \
+	digest=$$(cat $(call results,$(1))/stamp.final $(MFP_ROOT)/flow/eco.tcl $(3) $(4) | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(call eco_results,$(1))/stamp.eco 2>/dev/null)" != "$$digest" ] || \
 	   [ ! -f $(call eco_results,$(1))/6_final.gds ]; then \
 	  rm -f $(call eco_results,$(1))/* && \
@@ -304,12 +311,26 @@ define eco_stage
 	fi
 endef
 
+# Sequential cells for the scan-mode hold analysis of the buffer ECO. The
+# kit's clock gates carry a 'when' on their clock arc; with ENA or SE held
+# at 1, as in the scan modes, OpenSTA then passes no edge and leaves the
+# gated registers untimed. The copies leave the condition out.
+SEQ_LIBS := $(FLOW_BUILD)/seq_libs
+.PHONY: seq-libs
+seq-libs:
+	mkdir -p $(SEQ_LIBS)
+	for lib in $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_,$(addsuffix _*_nldm_*.lib,LVT RVT SLVT))); do \
+	  sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(SEQ_LIBS)/$$(basename $$lib) || exit 1; \
+	  if cmp -s $$lib $(SEQ_LIBS)/$$(basename $$lib); then \
+	    echo "seq-libs: no clock-gate condition found in $$lib"; exit 1; fi; \
+	done
+
 .PHONY: plane-eco top-eco
 plane-eco: plane-final
 	$(call eco_stage,mfp_plane,$(PLANE_CPUS))
 
-top-eco: top-final
-	$(call eco_stage,mfp_top,$(TOP_CPUS),$(MFP_ROOT)/flow/eco_route.tcl)
+top-eco: top-final seq-libs
+	$(call eco_stage,mfp_top,$(TOP_CPUS),$(MFP_ROOT)/flow/eco_route.tcl,$(MFP_ROOT)/flow/eco_scan_hold.tcl)
 
 # Feed points of the top's drop analysis, under each bump of the 50 um
 # checkerboard, generated from the layout and committed.

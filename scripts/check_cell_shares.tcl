@@ -1,7 +1,7 @@
 # usage: MFP_ODB=FILE openroad -no_init -exit scripts/check_cell_shares.tcl
 # Hold buffers under 8% of the standard cell area and SLVT at most 32% of
-# the cells. Hold buffers are the resizer's, named holdNNN; fill, taps and
-# macros are not counted.
+# the cells. Hold buffers are the resizer's, named holdNNN, and the buffer
+# ECO's, named eco_holdNNN; fill, taps and macros are not counted.
 read_db $::env(MFP_ODB)
 set area 0.0
 set hold_area 0.0
@@ -19,7 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {(^|/)(eco_)?hold[0-9]+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $cell_area}]
     incr hold_cells
   }
