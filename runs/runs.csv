@@ -39,3 +39,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 014,mfp_top,4_1_cts,,,-384.9,,,,,first try: repeaters on clock nets over 60 um after the tree; 11043 hold endpoints at the tree stage; stopped
 014,mfp_top,4_1_cts,,,-366.5,,,,,second try: shift_clk0 timed in the flow after the tree; 10976 hold endpoints at the tree stage; stopped
 014,mfp_top,6_final,-30.9,-283.5,-170.2,0,0,5037,,sign-off FAIL; ring tree balanced to all registers at 25 ps a buffer; hold margin 10 ps; hold -170.2 ps (SS shift) and -4.9 ps (FF func); port skew 54.3 ps at FF; 5518 hold buffers (8.11%)
+015,mfp_top,4_1_cts,4.2,,-3.4,,,,,12 clock drivers cloned in three rounds; ring phase trunk of 7 repeaters; 2282 hold buffers at the tree stage; slack read at placement estimates in an analysis session
+015,mfp_top,6_final,-72.8,,-187.0,0,0,,,routed database before the buffer ECO (signoff --only timing): hold -19.3 ps (FF func) and -187.0 ps (SS shift); port skew passes; 15 slew pins at SS; 4443 hold buffers (6.61%)
+015,mfp_top,6_final,-75.8,-152.0,-8.3,0,0,4986,,sign-off FAIL (26 passed); buffer ECO with 149 shift-mode hold buffers; setup -75.8 ps (scan_in[5] crossing bound); hold -8.3 ps (FF shift); 1 slew pin at SS; 4630 hold buffers (6.87%)
