@@ -181,6 +181,13 @@ placement estimates, gets a clone of its driver, fed from the same net and
 placed among half of its loads. A clone adds no stage to the branch, where a
 repeater would.
 
+The flow's constraints time the functional clocks only, with the test
+controls free. Hold between the ring tree and the tree of the top's other
+registers in the scan modes, where both carry shift_clk0, is therefore
+repaired after routing: the buffer ECO reads shift mode on the routed
+database, one corner at a time, and puts hold buffers at each endpoint
+under its margin, while the pin's functional setup slack allows.
+
 Port budgets count from the mean clock arrival of the top's registers, and
 the port registers must stay within 50 ps of it. A port register that the
 tree reaches more than 20 ps early gets a short chain of buffers at its

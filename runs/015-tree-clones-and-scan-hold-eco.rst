@@ -184,5 +184,7 @@ sign-off), hold -12.2 ps at FF in shift and capture (the acknowledge,
 the port budgets count from a mean that takes in the partitions' registers).
 
 Not run: the partition was not rebuilt or signed off again in this
-run (its run 014 sign-off and views stand); CI was run on the commit that
-records this run (see the README).
+run (its run 014 sign-off and views stand); the top's bad-input cases of
+the floorplan check and of flat timing were not run again. .ci/run on a
+fresh clone of commit ee0c5af, with an empty HOME: 4 passed, 0 failed, in
+about 17 minutes.

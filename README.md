@@ -144,7 +144,7 @@ built-in `read_slang`, Verilator, OpenROAD with OpenROAD-flow-scripts
 | `make signoff` | both levels to GDS with their ECOs, `signoff run` in both variants, and the project's own checks |
 | `make -f flow/flow.mk plane-eco` | partition to its final routed database, ECO and GDS |
 | `make -f flow/flow.mk plane-signoff` | full sign-off run of the partition (`plane-signoff-shift` for the shift variant) |
-| `make -f flow/flow.mk top-eco` | top to its final routed database, ECO and GDS |
+| `make -f flow/flow.mk top-eco` | top to its final routed database, threshold-voltage and buffer ECOs (with the shift-mode hold analysis) and GDS |
 | `make -f flow/flow.mk flat-timing` | flat timing of the top with the four partitions |
 
 `build/` holds every result. It is best made a link to a cache folder; the
