@@ -129,24 +129,25 @@ if {!$scan_mode} {
   # to a ring_clk register. scan_en is held low in these modes and no
   # register takes its SI pin, but the timer still times the hop between the
   # two asynchronous clocks. Each direction that has such hops keeps the
-  # crossing bound.
+  # crossing bound. A top chain that starts in the ring node takes its scan
+  # input there: that port counts from ring_clk (see scan ports below).
+  set ring_scan_ports {}
   foreach {launch capture} {clk ring_clk ring_clk clk} {
     set launch_names [dict create]
     foreach cell [all_registers -clock $launch -cells] {
       dict set launch_names [get_full_name $cell] 1
     }
     set hops {}
-    set port_hops {}
     foreach pin [get_pins -quiet -of_objects [all_registers -clock $capture -cells] -filter "lib_pin_name==SI"] {
       # back through hold buffers to the register that drives the hop
       set load $pin
       for {set depth 0} {$depth < 32} {incr depth} {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction==output"]
         if {[llength $driver] != 1} {
-          # a top chain that starts in the ring node, whose port counts from clk
+          # a top chain that starts in the ring node
           set port [get_ports -quiet -of_objects [get_nets -of_objects $load]]
-          if {$launch eq "clk" && [llength $port] == 1 && [string match scan_in* [get_full_name $port]]} {
-            lappend port_hops $pin
+          if {$capture eq "ring_clk" && [llength $port] == 1 && [string match scan_in* [get_full_name $port]]} {
+            lappend ring_scan_ports [get_full_name $port]
           }
           break
         }
@@ -166,12 +167,6 @@ if {!$scan_mode} {
       set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to $hops
       # scan hop between the asynchronous clocks, sampled only in the scan modes
       set_false_path -hold -from [get_clocks $launch] -to $hops
-    }
-    if {[llength $port_hops]} {
-      # scan input on the clk budget into a ring_clk register, sampled only in the scan modes
-      set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*] -to $port_hops
-      # scan input on the clk budget into a ring_clk register, sampled only in the scan modes
-      set_false_path -hold -from [get_ports scan_in*] -to $port_hops
     }
   }
 }
@@ -236,9 +231,21 @@ foreach phase {0 1 2 3} {
 }
 # The flow times them at the clock edge, like the static test controls,
 # because it shifts at 1 GHz in place of 200 MHz.
+# Outside the scan modes the ring node's registers run on ring_clk. A top
+# chain whose first register is one of them has its scan input counted from
+# ring_clk's mean there, so that the port's path stays within one clock; on
+# the clk mean it was a crossing whose bound also counted clk's insertion
+# delay (587 ps at SS, run 015). In the scan modes the ring node shifts on
+# phase 0 with the top's other chains.
 set scan_budget [expr {$scan_mode ? 2000 : 0}]
+if {![info exists ring_scan_ports]} {
+  set ring_scan_ports {}
+}
 for {set chain 0} {$chain < 46} {incr chain} {
   set outside [dict get $scan_outside [expr {$chain < 6 ? 0 : ($chain - 6) / 10}]]
+  if {"scan_in\[$chain\]" in $ring_scan_ports} {
+    set outside $ring_outside
+  }
   set_input_delay {*}$outside -max $scan_budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$chain\]"]
@@ -246,7 +253,7 @@ for {set chain 0} {$chain < 46} {incr chain} {
 }
 if {$mode in {func bist}} {
   # scan_en is held low, so no scan flop takes scan_in
-  set_false_path -from [get_ports scan_in*] -to [get_clocks $core_clock]
+  set_false_path -from [get_ports scan_in*] -to [get_clocks [list $core_clock $ring_clock]]
   # the tester reads scan_out only in the scan modes, and nothing else samples it
   set_false_path -to [get_ports scan_out*]
 }

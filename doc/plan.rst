@@ -228,8 +228,12 @@ register to a ring_clk register. In func and bist scan_en is held low and
 no register takes its scan input, but the timer still times the hop between
 the two clocks. The constraints find these hops from the netlist and give
 each direction that has one the same bound as the other crossings. A top
-chain can also start in the ring node, and its scan input, which counts from
-clk, then gets the same bound into that first register.
+chain can also start in the ring node. Outside the scan modes its scan input
+then counts from ring_clk's mean arrival, the clock of the register that
+takes it, so that the port's path stays within one clock, and in func and
+bist it is a false path like every scan input, since scan_en is held low. Run 015 counted it
+from clk under the crossing bound, which also counted clk's insertion delay
+(587 ps at SS) and left 413 ps for the wire from the pin to the ring node.
 
 The shadow set is frozen from the commit write until one ring_clk cycle after
 the request falls, which is longer than the core takes to see the request

@@ -20,8 +20,9 @@
 #   delay taken off;
 # - shift-mode hold: a chain of hold buffers at each endpoint that
 #   flow/eco_scan_hold.tcl found under MFP_ECO_HOLD_MARGIN_PS in shift mode;
-# - slew repair, setup repair that removes no buffer, then hold repair to
-#   MFP_ECO_HOLD_MARGIN_PS.
+# - slew repair with no buffer weaker than BUFx4, setup repair to
+#   MFP_ECO_SETUP_MARGIN_PS that removes no buffer, then hold repair to
+#   MFP_ECO_HOLD_MARGIN_PS that keeps setup over MFP_ECO_SETUP_MARGIN_PS.
 # Unchanged cells stay where they are; only new and resized cells move, and
 # only the nets that touch them are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -206,11 +207,13 @@ if {$step eq "edit"} {
   # shift-mode hold
   # flow/eco_scan_hold.tcl lists, a corner a session, the endpoints that
   # shift mode takes under the margin. Each gets a chain of hold buffers
-  # at its pin, counted with the smallest delay that such a buffer showed
-  # on the routed top of run 014 (34 ps at SS, 15 ps at FF, taken as 30 and
-  # 15), while the pin's setup slack in these constraints stays over the
-  # setup floor plus one buffer's slow delay.
-  set step_ps [dict create slow 30.0 fast 15.0]
+  # at its pin, counted with the delay that such a buffer showed in a
+  # chain of them on the routed top of run 015 (ten beside the ring node's
+  # synchronizer gave 119 ps at FF, about 12 ps each; the 30 ps taken at SS
+  # from run 014's single buffers left the same margin short), taken as 25
+  # ps at SS and 11 ps at FF, while the pin's setup slack in these
+  # constraints stays over the setup floor plus one buffer's slow delay.
+  set step_ps [dict create slow 25.0 fast 11.0]
   set needs [dict create]
   foreach corner {slow fast} {
     set input [open $::env(MFP_ECO_SCAN_HOLD)_$corner.txt]
@@ -250,10 +253,18 @@ if {$step eq "edit"} {
   }
   utl::info FLW 989 "eco_route: $inserted hold buffers at [dict size $needs] shift-mode endpoints, $held_back chains cut short by setup"
 
+  # A BUFx2 that slew repair put ahead of a scan input's repeater chain
+  # left the next repeater at 322 ps at SS against 320 in sign-off (run
+  # 015): the new nets' slew is estimated before they are routed, so slew
+  # repair takes no buffer weaker than BUFx4.
+  set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
+  set_dont_use $weak_buffers
   repair_design -slew_margin $::env(MFP_ECO_SLEW_MARGIN)
+  unset_dont_use $weak_buffers
+  set_dont_use $::env(DONT_USE_CELLS)
   # setup first, keeping the hold buffers; hold repair then keeps setup
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100
-  repair_timing -hold -hold_margin $::env(MFP_ECO_HOLD_MARGIN_PS)
+  repair_timing -setup -setup_margin $::env(MFP_ECO_SETUP_MARGIN_PS) -skip_buffer_removal -repair_tns 100
+  repair_timing -hold -hold_margin $::env(MFP_ECO_HOLD_MARGIN_PS) -setup_margin $::env(MFP_ECO_SETUP_MARGIN_PS)
   utl::info FLW 986 [format "eco_route: setup %.1f ps, hold %.1f ps at placement of the new cells" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 

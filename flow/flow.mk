@@ -269,12 +269,14 @@ ECO_MARGIN_PS ?= 15
 ECO_HOLD_PS ?= 5
 ECO_SETUP_PS ?= 10
 ECO_HOLD_MARGIN_PS ?= 8
+# the base flow's SETUP_SLACK_MARGIN at the top
+ECO_SETUP_MARGIN_PS ?= 10
 ECO_SLEW_MARGIN ?= 20
 ECO_PORT_SKEW_PS ?= 45
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 eco_results = $(FLOW_BUILD)/results/asap7/$(1)/eco
 eco_logs = $(FLOW_BUILD)/logs/asap7/$(1)/eco
-eco_route_env = MFP_ECO_SPEF=$(call results,$(1))/6_final.spef MFP_ECO_SETUP_PS=$(ECO_SETUP_PS) \
+eco_route_env = MFP_ECO_SPEF=$(call results,$(1))/6_final.spef MFP_ECO_SETUP_PS=$(ECO_SETUP_PS) MFP_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
   MFP_ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) MFP_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   MFP_ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) MFP_ECO_FREE_PINS=$(call eco_results,$(1))/free_pins.txt \
   MFP_ECO_SCAN_HOLD=$(call eco_results,$(1))/scan_hold MFP_ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \

@@ -95,6 +95,10 @@ export MFP_SDC_FILE = $(SDC_FILE)
 # At 20 ps the margin took the hold buffers to 14% of the cell area, most
 # of them on scan hops (run 013).
 export HOLD_SLACK_MARGIN = 10
+# Sign-off at SS read the video inputs' paths 7.6 and 9.2 ps short of the
+# clock after a flow that repaired setup to zero (run 015). Setup repair,
+# and hold repair's check that its buffers keep setup, aim 10 ps higher.
+export SETUP_SLACK_MARGIN = 10
 
 # route and final
 export POST_GLOBAL_ROUTE_TCL = $(MFP_FLOW)/mfp_top/post_grt.tcl
