@@ -595,6 +595,12 @@ module mfp_tb;
       s_axis_tuser = 1'($urandom);
     end
     m_axis_tready = drive_sink_ready;
+    // With scan_en low no scan flop takes scan_in, which the constraints
+    // rely on to leave the scan inputs untimed in func and bist: on a
+    // netlist with its chains, random scan inputs must change no output.
+    // The power workloads keep them still, as a tester would.
+    if (!test_mode && !scan_en && test_name != "workload" && test_name != "shift_workload")
+      scan_in = {14'($urandom), $urandom};
   end
 
   // ring node model
