@@ -229,9 +229,13 @@ no register takes its scan input, but the timer still times the hop between
 the two clocks. The constraints find these hops from the netlist and give
 each direction that has one the same bound as the other crossings. A top
 chain can also start in the ring node. Outside the scan modes its scan input
-then counts from ring_clk's mean arrival, the clock of the register that
-takes it, so that the port's path stays within one clock, and in func and
-bist it is a false path like every scan input, since scan_en is held low. Run 015 counted it
+and its scan output then count from ring_clk's mean arrival, the clock of
+the register that takes the input, so that the input's path stays within
+one clock, and in func and bist both are false paths like every scan port,
+since scan_en is held low and nothing samples scan_out. (The constraints'
+comment names the input only.) Chain 5 of run 016 starts and ends in the
+ring node; chain 4 ends there, and its output, counting from clk, is a
+listed crossing. Run 015 counted it
 from clk under the crossing bound, which also counted clk's insertion delay
 (587 ps at SS) and left 413 ps for the wire from the pin to the ring node.
 

@@ -264,16 +264,22 @@ flow-ci:
 # make. At the top a buffer ECO follows (flow/eco_route.tcl); when its
 # detailed routing stops on pins without access (DRT-1231), the wires of
 # those pins' nets come off and it routes again, three times at most. The
-# stage runs again when the routed database or a script changes.
+# stage runs again when the routed database, a script or, at the top, one
+# of the buffer ECO's settings changes.
 ECO_MARGIN_PS ?= 15
 ECO_HOLD_PS ?= 5
 ECO_SETUP_PS ?= 10
 ECO_HOLD_MARGIN_PS ?= 8
-# the base flow's SETUP_SLACK_MARGIN at the top
-ECO_SETUP_MARGIN_PS ?= 10
+# Routing the ECO's new nets took 9 to 13 ps from the setup slack that it
+# estimated before them (run 015: +1.4 ps in the flow, -7.6 ps in sign-off;
+# run 016 at a 10 ps margin: +10.6 ps and -2.0 ps), so it aims 25 ps over.
+ECO_SETUP_MARGIN_PS ?= 25
 ECO_SLEW_MARGIN ?= 20
 ECO_PORT_SKEW_PS ?= 45
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+eco_route_settings = ECO_SETUP_PS=$(ECO_SETUP_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)
 eco_results = $(FLOW_BUILD)/results/asap7/$(1)/eco
 eco_logs = $(FLOW_BUILD)/logs/asap7/$(1)/eco
 eco_route_env = MFP_ECO_SPEF=$(call results,$(1))/6_final.spef MFP_ECO_SETUP_PS=$(ECO_SETUP_PS) MFP_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
@@ -300,7 +306,8 @@ define eco_route
 endef
 define eco_stage
 	mkdir -p $(call eco_results,$(1))
-	digest=$$(cat $(call results,$(1))/stamp.final $(MFP_ROOT)/flow/eco.tcl $(3) $(4) | sha256sum | cut -d' ' -f1); \
+	digest=$$({ cat $(call results,$(1))/stamp.final $(MFP_ROOT)/flow/eco.tcl $(3) $(4); \
+	  $(if $(3),echo "$(eco_route_settings)";) } | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(call eco_results,$(1))/stamp.eco 2>/dev/null)" != "$$digest" ] || \
 	   [ ! -f $(call eco_results,$(1))/6_final.gds ]; then \
 	  rm -f $(call eco_results,$(1))/* && \
