@@ -42,3 +42,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 015,mfp_top,4_1_cts,4.2,,-3.4,,,,,12 clock drivers cloned in three rounds; ring phase trunk of 7 repeaters; 2282 hold buffers at the tree stage; slack read at placement estimates in an analysis session
 015,mfp_top,6_final,-72.8,,-187.0,0,0,,,routed database before the buffer ECO (signoff --only timing): hold -19.3 ps (FF func) and -187.0 ps (SS shift); port skew passes; 15 slew pins at SS; 4443 hold buffers (6.61%)
 015,mfp_top,6_final,-75.8,-152.0,-8.3,0,0,4986,,sign-off FAIL (26 passed); buffer ECO with 149 shift-mode hold buffers; setup -75.8 ps (scan_in[5] crossing bound); hold -8.3 ps (FF shift); 1 slew pin at SS; 4630 hold buffers (6.87%)
+016,mfp_top,4_1_cts,28.7,,10.0,,,,,rebuilt from synthesis with the scan port reference and SETUP_SLACK_MARGIN 10; 12 clock drivers cloned; 67 port registers delayed; 2156 hold buffers at the tree stage; the flow's figures after repair
+016,mfp_top,5_1_grt,10.9,,-4.3,0,,,,41 setup endpoints repaired; 9 hold buffers; hold repair held back by the setup margin
+016,mfp_top,6_final,-35.3,,-186.0,0,0,,,routed database before the buffer ECO (signoff --only timing): setup -35.3 ps (s_axis_tvalid); hold -19.6 ps (FF func) and -186.0 ps (SS shift); 15 slew pins at SS
+016,mfp_top,6_final,-2.0,-13.5,0.04,0,0,4988,,first buffer ECO (10 ps setup margin); sign-off FAIL 26 passed: setup -2.0 ps (m_axis_tready); slew and scan-mode hold pass; crossing entry out of date
+016,mfp_top,6_final,-2.0,-11.8,-0.19,0,0,4988,,buffer ECO at a 25 ps setup margin; sign-off FAIL 27 passed (electrical only on run 015's pending rows); setup -2.0 ps (m_axis_tready, 16 endpoints); hold -0.19 ps (FF shift, ring_in_data[11]); no slew pin; 4650 hold buffers (6.90%)

@@ -10,17 +10,19 @@ hardened partition, `mfp_plane`, with 40 SRAM macros in all.
 
 The design is **not signed off**. The partition gives SIGNOFF PASS in both
 variants, rebuilt from an empty build folder in run 014. The top, rebuilt
-from the clock-tree stage in run 015, routes with no violation, meets the IR
-limit on both rails in both workloads and passes the gate-level, levels,
-structure, crossing, exception, equivalence, LVS, DRC, grid, bench, coverage
-and mutant checks, but gives SIGNOFF FAIL: setup at SS in func and bist
-(-75.8 ps, a scan input's crossing bound into the ring node that counts the
-clock tree's latency; -9.2 ps at the s_axis inputs), hold at FF in shift and
-capture (-8.3 ps, 3 endpoints) and slew on one pin at SS (322 ps against
-320). Each stands in `signoff/pending` with its figure. RTL freeze is
-declared at commit 3d595fc (see the plan, section RTL freeze).
+from synthesis in run 016, routes with no violation, meets the IR limit on
+both rails in both workloads and passes 27 of the sign-off checks, among
+them gate-level, levels, clocks, crossing, exception, equivalence, LVS,
+DRC, grid, bench, coverage and mutants. Two misses are left, each in
+`signoff/pending` with its figure: setup at SS in func and bist (-2.0 ps on
+16 endpoints, m_axis_tready into the sequencer's output registers) and hold
+at FF in shift and capture (-0.19 ps, one ring input). Its full run gave
+SIGNOFF FAIL only because run 015's pending slew rows had nothing left under
+them; with the rewritten list, slack gives OPEN and electrical PASS (run 016
+record). RTL freeze is declared at commit 3d595fc (see the plan, section RTL
+freeze).
 
-![mfp_top routed with its four partitions, run 015](runs/top-6_final.png)
+![mfp_top routed with its four partitions, run 016](runs/top-6_final.png)
 
 ## Targets and results
 
@@ -31,21 +33,21 @@ command recorded.
 | Target | Required | Measured | From |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +24.4 ps (SS), hold +7.2 ps (FF) | run 014 |
-| core clock, top | 1.0 GHz | sign-off setup -75.8 ps (SS, a scan input's crossing bound into the ring node; -9.2 ps at the s_axis inputs); hold passes in func and bist, -8.3 ps (FF, shift and capture) (**open**) | run 015 |
+| core clock, top | 1.0 GHz | sign-off setup -2.0 ps (SS, func and bist, m_axis_tready, 16 endpoints); hold passes in func and bist, -0.19 ps (FF, shift and capture, one endpoint) (**open**) | run 016 |
 | band row, four planes | at most 96 cycles | 96.00 | bench, test=workload |
 | band fill | at most 10,000 cycles | 1 | bench, test=workload |
 | cells, partition | about 27,000 | 27,758 at synthesis | run 014 |
-| cells, top | about 18,000 | 29,535 at synthesis, 4,630 hold buffers in the final layout (within the size limit) | run 015 |
+| cells, top | about 18,000 | 29,535 at synthesis, 4,650 hold buffers in the final layout (within the size limit) | run 016 |
 | macros placed | 40 | 32 SRAMs and 8 register files | run 014 |
 | partition utilization | 54% | 53.6% in the final layout | run 014 |
-| top channels | at most 12 um | within 12 um (floorplan check on the final top, 374,480 checks) | run 015 |
+| top channels | at most 12 um | within 12 um (floorplan check on the final top, 374,468 checks) | run 016 |
 | SLVT cells | at most 32% | 15.39% (partition), 0% (top) | run 014 |
-| hold buffers | under 8% of cell area | 5.18% (partition, run 014), 6.87% (top, run 015), final layouts | runs 014, 015 |
-| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 015 |
-| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1168.3 to 1310.2 ps (SS), 1220.2 to 1269.6 ps (FF), routed top | run 015 |
-| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW (run 014); top 1.41% (VDD) and 1.56% (VSS) at 121.9 mW (run 015) | runs 014, 015 |
-| static IR drop, shift | as functional | partition 0.062% at 6.5 mW (run 014); top 0.41% (VDD) and 0.42% (VSS) at 33.6 mW (run 015) | runs 014, 015 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (run 014); top SIGNOFF FAIL, 26 checks passed (run 015) | runs 014, 015 |
+| hold buffers | under 8% of cell area | 5.18% (partition, run 014), 6.90% (top, run 016), final layouts | runs 014, 016 |
+| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 016 |
+| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1167.8 to 1310.0 ps (SS), 1219.7 to 1270.0 ps (FF), routed top | run 016 |
+| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW (run 014); top 1.41% (VDD) and 1.56% (VSS) at 121.9 mW (run 016) | runs 014, 016 |
+| static IR drop, shift | as functional | partition 0.062% at 6.5 mW (run 014); top 0.41% (VDD) and 0.42% (VSS) at 33.6 mW (run 016) | runs 014, 016 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (run 014); top SIGNOFF FAIL, 27 checks passed, slack open with the rewritten list (run 016) | runs 014, 016 |
 
 ## Status
 
@@ -61,33 +63,36 @@ hold-buffer targets on the final layouts, and flat timing inside the
 partitions and across every boundary in every mode (R18's 50 ps of capture
 margin met).
 
-Run 015 rebuilt the top from the clock-tree stage, with clones of the
-drivers of slow tree nets, the ring mux's phase-0 wire repeated before the
-ring tree is balanced, and a buffer ECO on the routed database that also
-repairs hold in shift mode, which the flow's own constraints leave out. It
-ran `signoff run` in full on the top's two variants; the record is
-`runs/015-tree-clones-and-scan-hold-eco.rst`. The partition's run 014
-layout, views and sign-off stand. Open, each in `signoff/pending` with its
-figure:
+Run 016 rebuilt the top from synthesis: a scan input whose chain starts in
+the ring node now counts from ring_clk outside the scan modes (run 015's
+crossing bound also counted clk's insertion delay), setup repair aims
+10 ps over in the flow, and the buffer ECO aims 25 ps over, counts its
+shift-mode hold buffers at 25 ps (SS) and 11 ps (FF) and repairs slew with
+no buffer weaker than BUFx4. It ran `signoff run` in full on the top's two
+variants; the record is `runs/016-scan-port-reference-and-eco-margins.rst`.
+The partition's run 014 layout, views and sign-off stand. Open, each in
+`signoff/pending` with its figure:
 
-- top setup at SS in func and bist (-75.8 ps, 26 endpoints): the crossing
-  bound on a scan input that feeds a ring_clk register counts from the clk
-  register nearest the mean, 587 ps into the tree, and leaves 413 ps for
-  469 ps of wire from scan_in[5] to the ring node; the bound needs a new
-  form and the top a rebuild. Also s_axis_tvalid (-9.2 ps) and
-  m_axis_tready (-7.6 ps);
-- top hold at FF in shift and capture (-8.3 ps, 3 endpoints, the
-  acknowledge into the ring node's synchronizer): the ECO counts its hold
-  buffers at 15 ps at FF, and in a row they gave about 12 ps each;
-- slew at SS on one pin (322.3 ps against 320), behind a buffer that the
-  ECO's slew repair added;
-- flat timing: the top's own paths as above, and hold -4.5 ps at FF in func
-  and bist on an s_axis input that sign-off passes.
+- top setup at SS in func and bist (-2.0 ps, 16 endpoints, 11.8 ps in all):
+  m_axis_tready into the sequencer's output registers. The buffer ECO had
+  the path at 31 ps or more before routing its new nets; on the routed
+  database it reads -2.0 ps in the flow's constraints and in sign-off
+  alike. The ECO's new nets carry no parasitics in its session (it reads
+  the routed SPEF and estimates none), the likely cause, not confirmed;
+- top hold at FF in shift and capture (-0.19 ps, ring_in_data[11] into the
+  ring node): its four ECO hold buffers gave about 8.5 ps each against the
+  11 ps counted;
+- flat timing: the top's own paths miss (setup -0.6 ps at SS in func and
+  bist, hold -11.1 ps at FF in shift and capture, the two paths above; hold
+  -2.7 ps at FF in func and bist on s_axis_tvalid, which sign-off passes at
+  +6.3 ps); inside the partitions and across every boundary it passes.
 
-Closed in run 015: hold in func and bist, hold in the scan modes at SS and
-TT, port skew, slew at TT and FF and at the clock leaf buffers, the top's
-hold-buffer share (6.87%), and boundary hold in flat timing at FF in the
-scan modes.
+Closed in run 016: the scan input's setup into the ring node (-75.8 ps in
+run 015), setup at the s_axis inputs, hold at FF in shift and capture on
+the acknowledge synchronizer, slew at SS (no pin over 320 ps, worst
+305.7 ps), with everything closed in run 015 still passing (hold in func
+and bist and at SS and TT in the scan modes, port skew, clock slew,
+hold-buffer share 6.90%).
 
 Known weaknesses: partition mutants that survive because the behaviour they
 change is not visible at the ports as the specification stands (an SRAM
@@ -105,7 +110,14 @@ gates carry no arc condition (`make -f flow/flow.mk seq-libs`). With
 shift_clk0 timed in the flow, the flow's timer put 165 ps between the early
 and late arrivals at the shift-clock counter's output and credited no
 reconvergence pessimism there, which sign-off's timer does (30 ps); the
-cause was not found (run 014).
+cause was not found (run 014). In func and bist the scan inputs are false
+paths because scan_en is held low; the evidence is the bench, which drives
+every scan input with random values in those modes (outside the two power
+workloads) and passes on the final netlists in the gate-level check, and its
+bad input `scan_input_leak`, not a formal proof. The top's constraints
+count both scan ports of a chain that starts in the ring node from
+ring_clk, but their comment names only the input (a comment change would
+rebuild the top; the plan describes both).
 
 ## Layout of the repository
 
