@@ -208,12 +208,12 @@ if {$step eq "edit"} {
   # flow/eco_scan_hold.tcl lists, a corner a session, the endpoints that
   # shift mode takes under the margin. Each gets a chain of hold buffers
   # at its pin, counted with the delay that such a buffer showed in a
-  # chain of them on the routed top of run 015 (ten beside the ring node's
-  # synchronizer gave 119 ps at FF, about 12 ps each; the 30 ps taken at SS
-  # from run 014's single buffers left the same margin short), taken as 25
-  # ps at SS and 11 ps at FF, while the pin's setup slack in these
-  # constraints stays over the setup floor plus one buffer's slow delay.
-  set step_ps [dict create slow 25.0 fast 11.0]
+  # chain of them on the routed top (run 015: ten beside the ring node's
+  # synchronizer gave 119 ps at FF, about 12 ps each; run 016: four at a
+  # ring input gave 33.8 ps, about 8.5 ps each), taken as 25 ps at SS and
+  # 8 ps at FF, while the pin's setup slack in these constraints stays over
+  # the setup floor plus one buffer's slow delay.
+  set step_ps [dict create slow 25.0 fast 8.0]
   set needs [dict create]
   foreach corner {slow fast} {
     set input [open $::env(MFP_ECO_SCAN_HOLD)_$corner.txt]

@@ -263,7 +263,9 @@ flow-ci:
 # (results/asap7/LEVEL/eco), whose final report and GDS the stock steps
 # make. At the top a buffer ECO follows (flow/eco_route.tcl); when its
 # detailed routing stops on pins without access (DRT-1231), the wires of
-# those pins' nets come off and it routes again, three times at most. The
+# those pins' nets come off and it routes again, three times at most; its
+# result is extracted, and a threshold-voltage touch-up on that result
+# (flow/eco_touchup.tcl) is extracted again. The
 # stage runs again when the routed database, a script or, at the top, one
 # of the buffer ECO's settings changes.
 ECO_MARGIN_PS ?= 15
@@ -277,9 +279,15 @@ ECO_SETUP_MARGIN_PS ?= 25
 ECO_SLEW_MARGIN ?= 20
 ECO_PORT_SKEW_PS ?= 45
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+# Threshold-voltage touch-up after the buffer ECO, on its extracted
+# parasitics (flow/eco_touchup.tcl). With both corners in one session it
+# read the m_axis_tready paths at +8.5 ps where sign-off, one corner at a
+# time, read -2.0 ps (run 016), so it aims 20 ps over.
+TOUCHUP_SETUP_PS ?= 20
 eco_route_settings = ECO_SETUP_PS=$(ECO_SETUP_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
   ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)
+  ECO_PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+  TOUCHUP_SETUP_PS=$(TOUCHUP_SETUP_PS) ECO_HOLD_PS=$(ECO_HOLD_PS)
 eco_results = $(FLOW_BUILD)/results/asap7/$(1)/eco
 eco_logs = $(FLOW_BUILD)/logs/asap7/$(1)/eco
 eco_route_env = MFP_ECO_SPEF=$(call results,$(1))/6_final.spef MFP_ECO_SETUP_PS=$(ECO_SETUP_PS) MFP_ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
@@ -304,9 +312,15 @@ define eco_route
 	    RUN_SCRIPT=$(MFP_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_retry$$try; status=$$?; \
 	done; [ $$status -eq 0 ]
 endef
+define eco_touchup
+	MFP_TOUCHUP_IN=$(call eco_results,$(1)) MFP_TOUCHUP_OUT=$(call eco_results,$(1)) \
+	  MFP_TOUCHUP_SETUP_PS=$(TOUCHUP_SETUP_PS) MFP_ECO_HOLD_PS=$(ECO_HOLD_PS) \
+	  $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(MFP_ROOT)/flow/eco_touchup.tcl \
+	  RUN_LOG_NAME_STEM=eco_touchup
+endef
 define eco_stage
 	mkdir -p $(call eco_results,$(1))
-	digest=$$({ cat $(call results,$(1))/stamp.final $(MFP_ROOT)/flow/eco.tcl $(3) $(4); \
+	digest=$$({ cat $(call results,$(1))/stamp.final $(MFP_ROOT)/flow/eco.tcl $(3) $(4) $(5); \
 	  $(if $(3),echo "$(eco_route_settings)";) } | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(call eco_results,$(1))/stamp.eco 2>/dev/null)" != "$$digest" ] || \
 	   [ ! -f $(call eco_results,$(1))/6_final.gds ]; then \
@@ -314,6 +328,7 @@ define eco_stage
 	  MFP_ECO_RESULTS=$(call eco_results,$(1)) MFP_ECO_MARGIN_PS=$(ECO_MARGIN_PS) MFP_ECO_HOLD_PS=$(ECO_HOLD_PS) \
 	    $(call run,$(1),$(2),eco.tcl,eco) && \
 	  $(if $(3),{ $(call eco_route,$(1),$(2)); } &&) \
+	  $(if $(5),$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report && $(call eco_touchup,$(1),$(2)) &&) \
 	  $(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report && \
 	  $(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-gds && \
 	  echo "$$digest" > $(call eco_results,$(1))/stamp.eco; \
@@ -339,7 +354,7 @@ plane-eco: plane-final
 	$(call eco_stage,mfp_plane,$(PLANE_CPUS))
 
 top-eco: top-final seq-libs
-	$(call eco_stage,mfp_top,$(TOP_CPUS),$(MFP_ROOT)/flow/eco_route.tcl,$(MFP_ROOT)/flow/eco_scan_hold.tcl)
+	$(call eco_stage,mfp_top,$(TOP_CPUS),$(MFP_ROOT)/flow/eco_route.tcl,$(MFP_ROOT)/flow/eco_scan_hold.tcl,$(MFP_ROOT)/flow/eco_touchup.tcl)
 
 # Feed points of the top's drop analysis, under each bump of the 50 um
 # checkerboard, generated from the layout and committed.
