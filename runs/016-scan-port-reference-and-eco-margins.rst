@@ -170,3 +170,12 @@ Not run: the partition was not rebuilt or signed off again (its run 014
 sign-off and views stand); the bad-input cases of the floorplan check and
 of flat timing were not run again; a full sign-off run with the rewritten
 pending list was not made (the two checks that it changes were run).
+.ci/run on a fresh clone of commit 5524119, with an empty HOME: 4 passed,
+0 failed, in about 25 minutes (1aa0f9b: 4 passed, 0 failed, about 20
+minutes).
+
+After this record, a threshold-voltage touch-up on this layout (commit
+42be9b4, a copy outside the build folder: 3 cells from RVT to LVT) gave
+setup +9.5 ps at SS in func and bist under ``signoff run --only
+slack,electrical``, with hold unchanged (-0.19 ps at FF in shift and
+capture) and electrical passing. That copy is not the run 016 layout.
