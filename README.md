@@ -75,10 +75,13 @@ The partition's run 014 layout, views and sign-off stand. Open, each in
 
 - top setup at SS in func and bist (-2.0 ps, 16 endpoints, 11.8 ps in all):
   m_axis_tready into the sequencer's output registers. The buffer ECO had
-  the path at 31 ps or more before routing its new nets; on the routed
-  database it reads -2.0 ps in the flow's constraints and in sign-off
-  alike. The ECO's new nets carry no parasitics in its session (it reads
-  the routed SPEF and estimates none), the likely cause, not confirmed;
+  the path at 31 ps or more before routing its new nets. Routed, a session
+  with both corners loaded (as the ECO's) reads it at +8.5 ps, one with the
+  slow corner alone (as sign-off) at -2.0 ps, in the flow's constraints and
+  in func alike; the ECO's new nets carry no parasitics in its session (it
+  reads the routed SPEF and estimates none), the likely cause of the rest,
+  not confirmed. A threshold-voltage touch-up after routing (42be9b4) gave
+  +9.5 ps on a copy of this layout;
 - top hold at FF in shift and capture (-0.19 ps, ring_in_data[11] into the
   ring node): its four ECO hold buffers gave about 8.5 ps each against the
   11 ps counted;
