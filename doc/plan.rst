@@ -186,7 +186,10 @@ controls free. Hold between the ring tree and the tree of the top's other
 registers in the scan modes, where both carry shift_clk0, is therefore
 repaired after routing: the buffer ECO reads shift mode on the routed
 database, one corner at a time, and puts hold buffers at each endpoint
-under its margin, while the pin's functional setup slack allows.
+under its margin, while the pin's functional setup slack allows. Its
+result is extracted, and a threshold-voltage touch-up then moves cells on
+setup paths under 20 ps from RVT to LVT, with the same footprint, so that
+nothing is routed again (run 017).
 
 Port budgets count from the mean clock arrival of the top's registers, and
 the port registers must stay within 50 ps of it. A port register that the

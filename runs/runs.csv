@@ -47,3 +47,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 016,mfp_top,6_final,-35.3,,-186.0,0,0,,,routed database before the buffer ECO (signoff --only timing): setup -35.3 ps (s_axis_tvalid); hold -19.6 ps (FF func) and -186.0 ps (SS shift); 15 slew pins at SS
 016,mfp_top,6_final,-2.0,-13.5,0.04,0,0,4988,,first buffer ECO (10 ps setup margin); sign-off FAIL 26 passed: setup -2.0 ps (m_axis_tready); slew and scan-mode hold pass; crossing entry out of date
 016,mfp_top,6_final,-2.0,-11.8,-0.19,0,0,4988,,buffer ECO at a 25 ps setup margin; sign-off FAIL 27 passed (electrical only on run 015's pending rows); setup -2.0 ps (m_axis_tready, 16 endpoints); hold -0.19 ps (FF shift, ring_in_data[11]); no slew pin; 4650 hold buffers (6.90%)
+017,mfp_top,6_final,9.5,,6.3,0,0,4991,,sign-off PASS in both variants (29 passed); eco stage again with the threshold-voltage touch-up (3 cells to LVT) and 8 ps FF hold steps; 4696 hold buffers (6.96%)

@@ -8,21 +8,16 @@ filters bilinearly and sends the four images out on one time-multiplexed
 AXI4-Stream. It is one top level, `mfp_top`, holding four copies of one
 hardened partition, `mfp_plane`, with 40 SRAM macros in all.
 
-The design is **not signed off**. The partition gives SIGNOFF PASS in both
-variants, rebuilt from an empty build folder in run 014. The top, rebuilt
-from synthesis in run 016, routes with no violation, meets the IR limit on
-both rails in both workloads and passes 27 of the sign-off checks, among
-them gate-level, levels, clocks, crossing, exception, equivalence, LVS,
-DRC, grid, bench, coverage and mutants. Two misses are left, each in
-`signoff/pending` with its figure: setup at SS in func and bist (-2.0 ps on
-16 endpoints, m_axis_tready into the sequencer's output registers) and hold
-at FF in shift and capture (-0.19 ps, one ring input). Its full run gave
-SIGNOFF FAIL only because run 015's pending slew rows had nothing left under
-them; with the rewritten list, slack gives OPEN and electrical PASS (run 016
-record). RTL freeze is declared at commit 3d595fc (see the plan, section RTL
-freeze).
+Both levels give **SIGNOFF PASS** from the machine's `signoff` command, in
+both variants (functional and shift workloads): the partition in run 014,
+rebuilt from an empty build folder, and the top in run 017, rebuilt from
+synthesis in run 016 with its ECO stage redone in run 017 (layout at commit
+42be9b4). One own check stays open, in `signoff/pending`: flat timing
+across the hierarchy reads hold -2.7 ps at FF in func and bist on
+s_axis_tvalid, which sign-off passes at +6.3 ps. RTL freeze is declared at
+commit 3d595fc (see the plan, section RTL freeze).
 
-![mfp_top routed with its four partitions, run 016](runs/top-6_final.png)
+![mfp_top routed with its four partitions, run 017](runs/top-6_final.png)
 
 ## Targets and results
 
@@ -33,21 +28,21 @@ command recorded.
 | Target | Required | Measured | From |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +24.4 ps (SS), hold +7.2 ps (FF) | run 014 |
-| core clock, top | 1.0 GHz | sign-off setup -2.0 ps (SS, func and bist, m_axis_tready, 16 endpoints); hold passes in func and bist, -0.19 ps (FF, shift and capture, one endpoint) (**open**) | run 016 |
+| core clock, top | 1.0 GHz | sign-off setup slack +9.5 ps (SS), hold +6.3 ps (FF, func), +7.8 ps (SS, shift) | run 017 |
 | band row, four planes | at most 96 cycles | 96.00 | bench, test=workload |
 | band fill | at most 10,000 cycles | 1 | bench, test=workload |
 | cells, partition | about 27,000 | 27,758 at synthesis | run 014 |
-| cells, top | about 18,000 | 29,535 at synthesis, 4,650 hold buffers in the final layout (within the size limit) | run 016 |
+| cells, top | about 18,000 | 29,535 at synthesis, 4,696 hold buffers in the final layout (within the size limit) | run 017 |
 | macros placed | 40 | 32 SRAMs and 8 register files | run 014 |
 | partition utilization | 54% | 53.6% in the final layout | run 014 |
-| top channels | at most 12 um | within 12 um (floorplan check on the final top, 374,468 checks) | run 016 |
+| top channels | at most 12 um | within 12 um (floorplan check on the final top, 374,473 checks) | run 017 |
 | SLVT cells | at most 32% | 15.39% (partition), 0% (top) | run 014 |
-| hold buffers | under 8% of cell area | 5.18% (partition, run 014), 6.90% (top, run 016), final layouts | runs 014, 016 |
-| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 016 |
-| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1167.8 to 1310.0 ps (SS), 1219.7 to 1270.0 ps (FF), routed top | run 016 |
-| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW (run 014); top 1.41% (VDD) and 1.56% (VSS) at 121.9 mW (run 016) | runs 014, 016 |
-| static IR drop, shift | as functional | partition 0.062% at 6.5 mW (run 014); top 0.41% (VDD) and 0.42% (VSS) at 33.6 mW (run 016) | runs 014, 016 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (run 014); top SIGNOFF FAIL, 27 checks passed, slack open with the rewritten list (run 016) | runs 014, 016 |
+| hold buffers | under 8% of cell area | 5.18% (partition, run 014), 6.96% (top, run 017), final layouts | runs 014, 017 |
+| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 017 |
+| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1167.8 to 1310.0 ps (SS), 1219.7 to 1270.0 ps (FF), routed top | run 017 |
+| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW (run 014); top 1.41% (VDD) and 1.56% (VSS) at 121.9 mW (run 017) | runs 014, 017 |
+| static IR drop, shift | as functional | partition 0.062% at 6.5 mW (run 014); top 0.41% (VDD) and 0.42% (VSS) at 33.6 mW (run 017) | runs 014, 017 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (run 014); top SIGNOFF PASS (run 017) | runs 014, 017 |
 
 ## Status
 
@@ -66,36 +61,31 @@ margin met).
 Run 016 rebuilt the top from synthesis: a scan input whose chain starts in
 the ring node now counts from ring_clk outside the scan modes (run 015's
 crossing bound also counted clk's insertion delay), setup repair aims
-10 ps over in the flow, and the buffer ECO aims 25 ps over, counts its
-shift-mode hold buffers at 25 ps (SS) and 11 ps (FF) and repairs slew with
-no buffer weaker than BUFx4. It ran `signoff run` in full on the top's two
-variants; the record is `runs/016-scan-port-reference-and-eco-margins.rst`.
-The partition's run 014 layout, views and sign-off stand. Open, each in
-`signoff/pending` with its figure:
+10 ps over in the flow, and the buffer ECO aims 25 ps over and repairs slew
+with no buffer weaker than BUFx4 (record
+`runs/016-scan-port-reference-and-eco-margins.rst`; it left setup -2.0 ps
+and hold -0.19 ps). Run 017 redid the top's ECO stage with a
+threshold-voltage touch-up on the buffer ECO's extracted result (3 cells
+from RVT to LVT) and shift-mode hold chains counted at 8 ps a buffer at FF,
+and ran `signoff run` in full on both variants: SIGNOFF PASS, 29 checks
+passed (record `runs/017-threshold-voltage-touch-up.rst`). The partition's
+run 014 layout, views and sign-off stand. Open, in `signoff/pending`:
 
-- top setup at SS in func and bist (-2.0 ps, 16 endpoints, 11.8 ps in all):
-  m_axis_tready into the sequencer's output registers. The buffer ECO had
-  the path at 31 ps or more before routing its new nets. Routed, a session
-  with both corners loaded (as the ECO's) reads it at +8.5 ps, one with the
-  slow corner alone (as sign-off) at -2.0 ps, in the flow's constraints and
-  in func alike; the ECO's new nets carry no parasitics in its session (it
-  reads the routed SPEF and estimates none), the likely cause of the rest,
-  not confirmed. A threshold-voltage touch-up after routing (42be9b4) gave
-  +9.5 ps on a copy of this layout;
-- top hold at FF in shift and capture (-0.19 ps, ring_in_data[11] into the
-  ring node): its four ECO hold buffers gave about 8.5 ps each against the
-  11 ps counted;
-- flat timing: the top's own paths miss (setup -0.6 ps at SS in func and
-  bist, hold -11.1 ps at FF in shift and capture, the two paths above; hold
-  -2.7 ps at FF in func and bist on s_axis_tvalid, which sign-off passes at
-  +6.3 ps); inside the partitions and across every boundary it passes.
+- flat timing (own check): hold -2.7 ps at FF in func and bist on
+  s_axis_tvalid into the ingress fill register, which sign-off passes at
+  +6.3 ps; read flat, the port budgets count from a mean that takes in the
+  partitions' registers. Inside the partitions, across every boundary and
+  on the top's other paths it passes.
 
-Closed in run 016: the scan input's setup into the ring node (-75.8 ps in
-run 015), setup at the s_axis inputs, hold at FF in shift and capture on
-the acknowledge synchronizer, slew at SS (no pin over 320 ps, worst
-305.7 ps), with everything closed in run 015 still passing (hold in func
-and bist and at SS and TT in the scan modes, port skew, clock slew,
-hold-buffer share 6.90%).
+Closed in runs 016 and 017: the scan input's setup into the ring node
+(-75.8 ps in run 015), setup at the video ports (+9.5 ps), hold at FF in
+shift and capture, slew at SS (worst 305.7 ps), with everything closed in
+run 015 still passing. Why the buffer ECO's estimate was 33 ps above the
+routed setup on the m_axis_tready paths is only partly known: a session
+with both corners loaded read them 10.5 ps above sign-off's one-corner
+figure, and the ECO's new nets carry no parasitics in its session (the
+likely cause of the rest, not confirmed); the touch-up after routing covers
+both.
 
 Known weaknesses: partition mutants that survive because the behaviour they
 change is not visible at the ports as the specification stands (an SRAM
@@ -159,7 +149,7 @@ built-in `read_slang`, Verilator, OpenROAD with OpenROAD-flow-scripts
 | `make signoff` | both levels to GDS with their ECOs, `signoff run` in both variants, and the project's own checks |
 | `make -f flow/flow.mk plane-eco` | partition to its final routed database, ECO and GDS |
 | `make -f flow/flow.mk plane-signoff` | full sign-off run of the partition (`plane-signoff-shift` for the shift variant) |
-| `make -f flow/flow.mk top-eco` | top to its final routed database, threshold-voltage and buffer ECOs (with the shift-mode hold analysis) and GDS |
+| `make -f flow/flow.mk top-eco` | top to its final routed database, threshold-voltage and buffer ECOs (with the shift-mode hold analysis), the threshold-voltage touch-up on the extracted result, and GDS |
 | `make -f flow/flow.mk flat-timing` | flat timing of the top with the four partitions |
 
 `build/` holds every result. It is best made a link to a cache folder; the
