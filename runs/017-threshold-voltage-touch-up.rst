@@ -94,5 +94,6 @@ count from a mean that takes in the partitions' registers.
 
 Not run: the partition was not rebuilt or signed off again (its run 014
 sign-off and views stand); the bad-input cases of the floorplan check and
-of flat timing were not run again; .ci/run was last run on f9eba2a (4
-passed, 0 failed), before this record.
+of flat timing were not run again. .ci/run on a fresh clone of commit
+be566e1 (this record's), with an empty HOME: 4 passed, 0 failed, in about
+18 minutes.
