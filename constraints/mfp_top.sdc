@@ -232,11 +232,13 @@ foreach phase {0 1 2 3} {
 # The flow times them at the clock edge, like the static test controls,
 # because it shifts at 1 GHz in place of 200 MHz.
 # Outside the scan modes the ring node's registers run on ring_clk. A top
-# chain whose first register is one of them has its scan input counted from
-# ring_clk's mean there, so that the port's path stays within one clock; on
-# the clk mean it was a crossing whose bound also counted clk's insertion
-# delay (587 ps at SS, run 015). In the scan modes the ring node shifts on
-# phase 0 with the top's other chains.
+# chain whose first register is one of them has its scan input, and its
+# scan output with it, counted from ring_clk's mean there, so that the
+# input's path stays within one clock; on the clk mean it was a crossing
+# whose bound also counted clk's insertion delay (587 ps at SS, run 015).
+# In func and bist the scan outputs are false paths (below); the flow times
+# that chain's output from ring_clk's mean with no budget. In the scan
+# modes the ring node shifts on phase 0 with the top's other chains.
 set scan_budget [expr {$scan_mode ? 2000 : 0}]
 if {![info exists ring_scan_ports]} {
   set ring_scan_ports {}

@@ -216,12 +216,16 @@ top-early:
 # Copies of the macros' Liberty without internal and leakage power, for the
 # sign-off power and drop runs.
 MACRO_LIBS := $(MFP_ROOT)/build/pd/macro_libs
+# A build-time copy is renamed into place only when its content changed, so
+# that runs side by side never read a file while another one rewrites it.
+replace_if_changed = if cmp -s $(1) $(2); then rm -f $(1); else mv -f $(1) $(2); fi
 .PHONY: macro-libs
 macro-libs:
 	mkdir -p $(MACRO_LIBS)
 	for macro in fakeram_256x64 fakeregfile_64x64; do \
 	  python3 $(MFP_ROOT)/scripts/strip_macro_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$macro.lib \
-	    $(MACRO_LIBS)/$$macro.lib || exit 1; \
+	    $(MACRO_LIBS)/$$macro.lib.$$$$ || exit 1; \
+	  $(call replace_if_changed,$(MACRO_LIBS)/$$macro.lib.$$$$,$(MACRO_LIBS)/$$macro.lib); \
 	done
 
 # Full sign-off of the routed partition, in a folder of its own, which the
@@ -344,9 +348,10 @@ SEQ_LIBS := $(FLOW_BUILD)/seq_libs
 seq-libs:
 	mkdir -p $(SEQ_LIBS)
 	for lib in $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_,$(addsuffix _*_nldm_*.lib,LVT RVT SLVT))); do \
-	  sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(SEQ_LIBS)/$$(basename $$lib) || exit 1; \
-	  if cmp -s $$lib $(SEQ_LIBS)/$$(basename $$lib); then \
+	  sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(SEQ_LIBS)/$$(basename $$lib).$$$$ || exit 1; \
+	  if cmp -s $$lib $(SEQ_LIBS)/$$(basename $$lib).$$$$; then \
 	    echo "seq-libs: no clock-gate condition found in $$lib"; exit 1; fi; \
+	  $(call replace_if_changed,$(SEQ_LIBS)/$$(basename $$lib).$$$$,$(SEQ_LIBS)/$$(basename $$lib)); \
 	done
 
 .PHONY: plane-eco top-eco
