@@ -18,8 +18,7 @@ routed database after its timing ECO; its GDS, netlist and SPEF are in
 ``build/flow/results/asap7/mfp_plane/eco/``. The top's GDS, with the
 partition's layout merged, its netlist, SPEF and SDC are in
 ``build/flow/results/asap7/mfp_top/eco/`` after ``make -f flow/flow.mk
-top-eco``. The top is not signed off (run 011), and no LEF or Liberty view of
-the top is written yet.
+top-eco``. No LEF or Liberty view of the top is written yet.
 
 Placement in the chip
 ---------------------
@@ -51,8 +50,9 @@ cycles, with the clocks running. Each is synchronized inside.
 
 The port timing budgets (at SS, 0.63 V, 100 C) are: s_axis 450 ps and m_axis
 500 ps of the 1 ns period outside the block, the ring 4.0 ns of its 10 ns
-period, and the scan and test pins 2.0 ns of the 5 ns shift period. Every
-output leaves a register.
+period, and the scan and test pins 2.0 ns of the 5 ns shift period. They
+count from the mean clock arrival of the top's own registers, which leaves
+out the partitions' registers. Every output leaves a register.
 
 Test
 ----

@@ -48,3 +48,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 016,mfp_top,6_final,-2.0,-13.5,0.04,0,0,4988,,first buffer ECO (10 ps setup margin); sign-off FAIL 26 passed: setup -2.0 ps (m_axis_tready); slew and scan-mode hold pass; crossing entry out of date
 016,mfp_top,6_final,-2.0,-11.8,-0.19,0,0,4988,,buffer ECO at a 25 ps setup margin; sign-off FAIL 27 passed (electrical only on run 015's pending rows); setup -2.0 ps (m_axis_tready, 16 endpoints); hold -0.19 ps (FF shift, ring_in_data[11]); no slew pin; 4650 hold buffers (6.90%)
 017,mfp_top,6_final,9.5,,6.3,0,0,4991,,sign-off PASS in both variants (29 passed); eco stage again with the threshold-voltage touch-up (3 cells to LVT) and 8 ps FF hold steps; 4696 hold buffers (6.96%)
+018,mfp_plane,eco,24.4,,7.2,0,0,4449.1,53.6,make signoff from a clean checkout at 4225ac0; database identical to run 014's; sign-off PASS in both variants (28 passed)
+018,mfp_top,6_final,10.4,,5.8,0,0,4992,,make signoff from a clean checkout at 4225ac0; sign-off PASS in both variants (30 passed); 230 shift-mode hold buffers; 1 cell to LVT; 4704 hold buffers (6.97%); flat timing hold -5.5 ps at FF (s_axis_tdata[43])
