@@ -51,7 +51,11 @@ The top's layout is not identical to run 016's. Placement is, but the clock
 tree database differs: the step that delays early port registers
 (``flow/mfp_top/post_cts.tcl``) lists the same registers and buffer counts
 in another order, because it walks a list sorted by object handle, not by
-name. Whether that order is the only cause was not checked. The ECO stage
+name. On a copy of this pass's build with that loop taken in name order,
+two tree runs from this placement, side by side at eight threads each,
+gave identical clock tree databases (both differ from this pass's). The
+change is not in the flow, because it alters the top's layout from the
+tree on, and that layout has not been routed or signed off. The ECO stage
 then put 230 shift-mode hold buffers at 69 endpoints (236 at 71 in run
 017) and changed 305 cells; its detailed routing stopped twice on a pin
 with no access point (DRT-1231), and the stage's second retry routed with

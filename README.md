@@ -107,10 +107,13 @@ every scan input with random values in those modes (outside the two power
 workloads) and passes on the final netlists in the gate-level check, and its
 bad input `scan_input_leak`, not a formal proof. The top's layout does not repeat exactly: the
 clock tree database of run 018 differs from run 016's at the same inputs,
-and the step that delays early port registers (`flow/mfp_top/post_cts.tcl`)
-walks them in an order sorted by object handle, so its log lists the same
-delays in another order (whether that is the only cause was not checked).
-The partition's layout repeated exactly.
+because the step that delays early port registers (`flow/mfp_top/post_cts.tcl`)
+walks them in an order sorted by object handle, whose text changes from run
+to run. On a copy, with the loop taken in name order, two tree runs from run
+018's placement gave identical databases (run 018 record). That change
+alters the top's layout from the tree on, so it is not in the flow yet; it
+belongs with the next full rebuild and sign-off. The partition's layout
+repeated exactly.
 
 ## Layout of the repository
 
