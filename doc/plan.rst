@@ -235,12 +235,11 @@ chain can also start in the ring node. Outside the scan modes its scan input
 and its scan output then count from ring_clk's mean arrival, the clock of
 the register that takes the input, so that the input's path stays within
 one clock, and in func and bist both are false paths like every scan port,
-since scan_en is held low and nothing samples scan_out. (The constraints'
-comment names the input only.) Chain 5 of run 016 starts and ends in the
-ring node; chain 4 ends there, and its output, counting from clk, is a
-listed crossing. Run 015 counted it
-from clk under the crossing bound, which also counted clk's insertion delay
-(587 ps at SS) and left 413 ps for the wire from the pin to the ring node.
+since scan_en is held low and nothing samples scan_out. Chain 5 of run
+016 starts and ends in the ring node; chain 4 ends there, and its output,
+counting from clk, is a listed crossing. Run 015 counted it from clk under
+the crossing bound, which also counted clk's insertion delay (587 ps at SS)
+and left 413 ps for the wire from the pin to the ring node.
 
 The shadow set is frozen from the commit write until one ring_clk cycle after
 the request falls, which is longer than the core takes to see the request
@@ -400,3 +399,7 @@ assertions arming only after eight reset cycles (3d595fc, from the top's
 gate-level runs from a random start in run 013). From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test, written in
 its commit message, and coverage of the RTL runs in CI.
+
+Run 018 was the first single ``make signoff`` from a clean checkout: both
+levels from the frozen RTL to GDS and through the sign-off command in both
+variants and all four modes, with the own checks (commit 4225ac0).
