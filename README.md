@@ -74,6 +74,9 @@ setup +10.4 ps and hold +5.8 ps in sign-off. Open, in `signoff/pending`:
   register on clk, the partitions' included; the design plan (Clocks and
   modes) and sign-off take the top's registers alone. Inside the
   partitions, across every boundary and on the top's other paths it passes.
+  The gap between the two references on this path is 11.3 ps; a hold
+  margin of that size on the video inputs' endpoints in the buffer ECO is
+  the fix intended for the next rebuild (not tried).
 
 Runs 016 and 017 closed the scan input's setup into the ring node, setup
 at the video ports, hold at FF in shift and capture and slew at SS (records
