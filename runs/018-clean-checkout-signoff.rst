@@ -113,4 +113,6 @@ Not run
 
 The flat timing and floorplan checks' bad-input cases were not part of the
 pass. The layout pictures in ``runs/`` were drawn from this pass's
-databases afterwards.
+databases afterwards. .ci/run on a fresh clone of commit 4645b00, with an
+empty HOME, gave 4 passed and 0 failed; the later commits change only
+documents.
