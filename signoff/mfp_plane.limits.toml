@@ -23,3 +23,8 @@ name = ["shift_clk"]
 modes = ["shift", "capture"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.150]
+
+# outline at 54% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 20220

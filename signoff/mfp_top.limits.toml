@@ -80,3 +80,8 @@ max = 96
 [[goal]]
 figure = "bench_band_fill_cycles"
 max = 10000
+
+# outline of four partitions with 12 um channels at 1.5:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 141380
