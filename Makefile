@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_OUT := build/signoff-runs
 RTL_FILES := rtl/common/*.sv rtl/plane/*.sv rtl/top/*.sv macros/*.sv tb/cells/kit_cells.sv
 
-.PHONY: lint bench bench-cases strip-rows-check four-state function early ci scan-flush signoff
+.PHONY: lint bench bench-cases strip-rows-check four-state function early ci scan-flush formal signoff
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-MULTITOP --top-module mfp_top $(RTL_FILES)
@@ -42,6 +42,23 @@ scan-flush:
 	scripts/scan_flush.sh cases
 	scripts/scan_flush.sh cases mfp_top
 
+# unit proofs for behaviour that the bench cannot see at the ports, and
+# their failing cases
+formal:
+	scripts/formal_units.sh
+
 # both levels to GDS, the sign-off command on each, and the own checks
 signoff:
 	scripts/signoff.sh
+
+# hand-off views of both final layouts, in MFP_HANDOFF (build/handoff by
+# default), their check, and the check's failing cases
+.PHONY: views views-check views-cases
+views: seq-libs
+	VIEWS_CPUS=$${VIEWS_CPUS:-$(TOP_CPUS)} scripts/handoff_views.sh
+
+views-check:
+	CHECK_VIEWS_CPUS=$${CHECK_VIEWS_CPUS:-$(TOP_CPUS)} scripts/check_views.sh
+
+views-cases:
+	CHECK_VIEWS_CPUS=$${CHECK_VIEWS_CPUS:-$(TOP_CPUS)} scripts/check_views.sh cases

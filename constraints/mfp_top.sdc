@@ -171,11 +171,50 @@ if {!$scan_mode} {
   }
 }
 
+# port reference
+# The port budgets count from the mean clock arrival at the top's own
+# registers. Read flat, the partitions' registers are the netlist's own and
+# would move that mean later (11 ps at FF in run 018), so they are left out
+# there. With the partitions as macros this is at_mean_arrival itself.
+proc top_mean_arrival {clock} {
+  if {![get_property [get_cells u_plane0] is_hierarchical]} {
+    return [at_mean_arrival $clock]
+  }
+  lassign [::clock_arrival::measure $clock] name pins
+  set own {}
+  set times {}
+  dict for {pin corners} $pins {
+    if {[string match u_plane* [get_full_name $pin]]} continue
+    dict set own $pin $corners
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  if {![dict size $own]} {
+    return [list -clock $name]
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set offset 0
+    dict for {corner time} [dict get $rising $name] {
+      set offset [expr {max($offset, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $offset [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "mfp_top.sdc: $name reaches no top register upright"
+  }
+  return [list -clock $name -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+}
+
 # ports
 # RGB-D input 450 ps and output stream 500 ps in the functional modes, ring
 # 4.0 ns in every mode, every other timed port 2.0 ns in the scan modes.
-set core_outside [at_mean_arrival $core_clock]
-set ring_outside [at_mean_arrival $ring_clock]
+set core_outside [top_mean_arrival $core_clock]
+set ring_outside [top_mean_arrival $ring_clock]
 set ring_inputs [get_ports {ring_in_data* ring_in_valid}]
 set ring_outputs [get_ports {ring_out_data* ring_out_valid}]
 set_input_delay {*}$ring_outside -max 4000 $ring_inputs
@@ -218,7 +257,7 @@ if {$mode eq "flow"} {
 set scan_outside [dict create]
 foreach phase {0 1 2 3} {
   if {$phase == 0} {
-    dict set scan_outside $phase [expr {$scan_mode ? [at_mean_arrival shift_clk0] : $core_outside}]
+    dict set scan_outside $phase [expr {$scan_mode ? [top_mean_arrival shift_clk0] : $core_outside}]
   } else {
     set clock [expr {$scan_mode ? "shift_clk$phase" : $core_clock}]
     # read flat, the partition's pin is hierarchical and its root buffer takes the clock

@@ -51,6 +51,34 @@ on a scan flip-flop. AXI4-Stream rules apply on both streams: a beat
 transfers on a rising edge of clk where valid and ready are both high, and a
 valid beat holds its payload until it transfers.
 
+Port timing
+-----------
+
+The time outside the block is given as a maximum input or output delay on
+each timed port. Every minimum delay is 0.
+
+======================================  ==============  =========
+Ports                                   Modes           Outside
+======================================  ==============  =========
+s_axis_tdata, tvalid, tlast, tuser;     func, bist      450 ps
+s_axis_tready
+m_axis_tready; m_axis_tdata, tdest,     func, bist      500 ps
+tvalid, tlast, tuser; bist_done,
+bist_fail
+ring_in_*, ring_out_*                   every mode      4.0 ns
+every other timed port                  shift, capture  2.0 ns
+======================================  ==============  =========
+
+Every delay counts from one reference for its clock, and chip integration
+uses the same one: the mean clock arrival at the top's own registers on that
+clock, each register's arrival taken midway between its early and late
+latency. The registers inside the partitions are not counted, whether the
+block is timed with the partitions as macros or as one flat netlist, and
+neither are clock gates or macros. In timing, the delay is set against the
+clock pin of the top register whose arrival lies nearest that mean at every
+corner. The scan ports of partitions 1 to 3, whose shift clocks reach no
+register of the top, count from the partition's clock pin instead.
+
 Pixel formats
 -------------
 
@@ -186,8 +214,13 @@ marker other than m_axis_tuser.
 In steady state, with the source never stalling and m_axis_tready high, one
 band row of all four planes takes 96 cycles on average, measured from the
 first beat of band row 32 of a band to that of a later band row of the same
-band. The gap between a band's last output beat and the next band's first is
-at most 10,000 cycles.
+band.
+
+The band fill of an output band is the time up to its first output beat. For
+the first band of a frame it is counted from the frame's first s_axis beat,
+and for every later band from the last output beat of the band before. With
+the source never stalling and m_axis_tready high, the band fill of every band
+is at most 10,000 cycles, the first band of a frame included.
 
 Latency from the last source beat of a frame to the last output beat of the
 frame is bounded by the partition pipeline and the sequencer and is not
@@ -360,6 +393,9 @@ new run from the beginning. While bist_mode is high the design accepts no
 s_axis beat and sends no m_axis beat. bist_mode changes only while rst_n is
 low.
 
+While no run is in progress the macros are not enabled by the BIST, and the
+values that it drives on their address, write and data pins are free.
+
 Every run takes the same time. If the first rising edge of clk at which
 bist_start is high is counted as edge 1, bist_done rises at edge 2,572. This
 holds when rst_n was already high at an earlier edge. The count is made up of
@@ -415,7 +451,9 @@ Partition interface
 mfp_plane is hardened once and placed four times. Its clock port ``clk``
 carries clk in the functional and BIST modes and shift_clk p in the scan
 modes. Its ``rst_n`` is the top's synchronized core reset, driven from a
-register, and is applied synchronously.
+register, and is applied synchronously. Because rst_n of mfp_top is low for
+at least 16 clk cycles, the partition's rst_n is low for at least 15 clk
+cycles at a time.
 
 =============  ====  =====  ===================================================
 Port           Dir   Width  Function
@@ -463,6 +501,11 @@ Beat  bc_data
 
 BANDS and HEIGHT in beat 2 are already mapped (0 taken as 1).
 
+bc_sof comes with the first pixel beat of a frame, which also starts a source
+band row when the previous frame was sent whole. After a frame that was not
+sent whole the partition's output is undefined (see Frame geometry), so
+whether the partition realigns its column count on bc_sof is left free.
+
 bc_ready is the flow control of the broadcast, registered at both ends. A
 partition takes every beat that reaches it. The top stops sending when it
 sees any partition's bc_ready low, and may still send up to four beats after
@@ -471,6 +514,10 @@ while it still has room for four beats. A partition lowers bc_ready when its
 strip-buffer write queue is nearly full or a row may not yet be written, and
 holds it low after a configuration beat while its previous frame's
 configuration set still waits for the warp to start that frame.
+
+While rst_n is low, from the second clk edge at which it is sampled low,
+every SRAM chip enable of the partition is low, as it is while test_mode is
+high, and bist_done and bist_fail are low.
 
 px_data carries the plane's output pixels in output order: each output band
 row left to right, band rows in order. A partition sends a pixel only when it

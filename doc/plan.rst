@@ -67,6 +67,69 @@ Memories, clock gates, clock muxes and synchronizers sit behind wrappers
 (``mfp_sram_256x64``, ``mfp_rf_64x64``, ``mfp_clock_gate``, ``mfp_clock_mux``,
 ``mfp_sync``), so that the kit's cells appear in one place each.
 
+Sizes
+-----
+
+The planned size is about 27,800 cells for the partition and about 29,500 for
+the top. These are the standard-cell counts of the synthesis of run 018
+(commit 4225ac0), which both layouts start from. Synthesis keeps the
+hierarchy, and ``scripts/unit_cells.py`` counts each unit in its netlist. The
+SRAMs, the register files and the partitions are macros and are not counted.
+Each unit includes the clock gates, clock muxes and synchronizers below it.
+
+==================  ======  ==========
+Partition unit      Cells   Flip-flops
+==================  ======  ==========
+mfp_bilinear        12,469  780
+mfp_warp_coord      4,455   1,067
+mfp_strip_write     3,447   1,370
+mfp_plane_scale     3,425   345
+mfp_tap_read        2,662   294
+mfp_strip_buffer    620     141
+mfp_sram_bist       486     33
+outside the units   194     84
+total               27,758  4,114
+==================  ======  ==========
+
+==================  ======  ==========
+Top unit            Cells   Flip-flops
+==================  ======  ==========
+mfp_depth_weight    7,075   457
+mfp_sequencer       6,633   1,262
+mfp_ring_node       5,596   938
+mfp_broadcast       5,471   981
+mfp_config_sync     2,462   785
+mfp_ingress         1,427   318
+mfp_rf_bist         770     27
+mfp_test_ctrl       94      35
+outside the units   7       0
+total               29,535  4,803
+==================  ======  ==========
+
+The first estimates, 27,000 cells for the partition and 18,000 for the top,
+were set as totals and were not broken down by unit, so what each unit was
+given is not on record. The partition came out 758 cells (2.8%) over its
+estimate. The top came out 11,535 cells (64%) over. Set against the unit
+list, the excess lies in the units whose size comes from storage or
+arithmetic that the list does not state:
+
+* mfp_depth_weight multiplies the depth offset of each of two pixels a cycle
+  by a 24-bit reciprocal, in two carry-save trees of 17 partial products
+  (7,075 cells on 457 flip-flops).
+* The configuration is held twice, as the shadow set in mfp_ring_node
+  (924 bits, the warp words as written) and as the active set in
+  mfp_config_sync (780 bits). The ring node also holds the reciprocal
+  divider (950 cells).
+* mfp_broadcast keeps an eight-entry queue of 82-bit beats ahead of its four
+  buses, 656 of its 981 flip-flops.
+* mfp_sequencer has, besides its register files, a store for each plane
+  that packs pixels into register-file words and returns credits (649 cells
+  each) and a four-entry buffer of 124-bit output beats, 1,262 flip-flops in
+  all.
+
+The sign-off size check counts cells without buffers and ties (26,165 in the
+partition and 27,367 at the top) against ceilings of 54,000 and 36,000.
+
 Strip buffer and pose range
 ---------------------------
 
@@ -368,7 +431,8 @@ Budgets
 =====================================  ========================================
 Item                                   Budget
 =====================================  ========================================
-cells                                  partition 27,000, top 18,000 (estimates)
+cells                                  partition about 27,800, top about
+                                       29,500 (see Sizes)
 partition utilization                  54%
 top channels                           at most 12 um between partitions
 SLVT cells                             at most 32% at each level

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Runs the landing checks: the elaboration check, the bench and mutants
-# through the sign-off command, and the flow through placement with its
-# checks. The bench and the flow run side by side on separate cores.
+# Runs the landing checks: the elaboration check, the four-state run, the
+# unit proofs, the bench and mutants through the sign-off command, and the
+# flow through placement with its checks. The bench and the flow run side
+# by side on separate cores.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -27,6 +28,7 @@ step() {
 
 step strip_rows scripts/check_strip_rows.sh
 step four_state make four-state
+step formal make formal
 
 taskset -c "$function_cpus" signoff run signoff/mfp_top.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff-runs/function > "$out/function.log" 2>&1 &

@@ -116,6 +116,8 @@ package mfp_bench_pkg;
     int height;
     int index;
     longint row_cycle[$];
+    longint start_cycle;
+    bit start_measured;
 
     function new(source_image image, config_t candidates[$], int number);
       this.image = image;
@@ -125,6 +127,8 @@ package mfp_bench_pkg;
       this.bands = int'(candidates[0].bands);
       this.height = int'(candidates[0].height);
       this.index = 0;
+      this.start_cycle = -1;
+      this.start_measured = 1'b0;
       for (int i = 0; i < bands * height; i++) row_cycle.push_back(-1);
     endfunction
 

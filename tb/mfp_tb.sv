@@ -192,6 +192,7 @@ module mfp_tb;
   int band_row_measurements = 0;
   longint worst_band_fill_cycles = 0;
   int band_fill_measurements = 0;
+  int frame_fill_measurements = 0;
 
   // configuration as the bench knows it: the set of configurations that the
   // core may hold, and the commit in progress
@@ -336,6 +337,8 @@ module mfp_tb;
       end
     end
     expected = new(frame.image, candidates, frame.number);
+    expected.start_cycle = clk_cycle;
+    expected.start_measured = measure;
     expected_queue.push_back(expected);
     if (candidates.size() > 1) frames_open++;
     if (trace) begin
@@ -502,9 +505,16 @@ module mfp_tb;
     beat_position(survivors[0], frame.index, band, row, plane, beat);
     if (plane == 0 && beat == 0) frame.row_cycle[band * frame.height + row] = clk_cycle;
     if (row == 0 && plane == 0 && beat == 0) begin
-      if (measure && last_band_end_cycle >= 0) begin
-        fill = clk_cycle - last_band_end_cycle;
+      fill = -1;
+      if (band == 0 && frame.start_measured) fill = clk_cycle - frame.start_cycle;
+      if (band > 0 && measure && last_band_end_cycle >= 0) fill = clk_cycle - last_band_end_cycle;
+      if (fill >= 0) begin
+        if (band == 0) $display("frame %0d band 0: first output beat %0d cycles after the frame's first input beat",
+                                frame.number, fill);
+        else $display("frame %0d band %0d: first output beat %0d cycles after the band before", frame.number, band,
+                      fill);
         band_fill_measurements++;
+        if (band == 0) frame_fill_measurements++;
         if (fill > worst_band_fill_cycles) worst_band_fill_cycles = fill;
       end
     end
@@ -1225,6 +1235,7 @@ module mfp_tb;
     band_row_measurements = 0;
     worst_band_fill_cycles = 0;
     band_fill_measurements = 0;
+    frame_fill_measurements = 0;
     source_stall_cycles = 0;
   endtask
 
@@ -1241,13 +1252,14 @@ module mfp_tb;
   endtask
 
   task automatic report_band_fill();
-    if (band_fill_measurements == 0) begin
-      fail("no band fill was measured");
+    if (frame_fill_measurements == 0 || band_fill_measurements == frame_fill_measurements) begin
+      fail($sformatf("band fill measured at %0d frame starts and %0d later bands, and both are needed",
+                     frame_fill_measurements, band_fill_measurements - frame_fill_measurements));
       return;
     end
     $display("FIGURE band_fill_cycles %0d", worst_band_fill_cycles);
     if (worst_band_fill_cycles > MAX_BAND_FILL_CYCLES) begin
-      fail($sformatf("%0d cycles between bands, more than %0d", worst_band_fill_cycles, MAX_BAND_FILL_CYCLES));
+      fail($sformatf("band fill of %0d cycles, more than %0d", worst_band_fill_cycles, MAX_BAND_FILL_CYCLES));
     end
   endtask
 
