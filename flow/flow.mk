@@ -107,7 +107,7 @@ plane-picture:
 top-picture:
 	taskset -c $(TOP_CPUS) klayout -zz -r $(MFP_ROOT)/scripts/layout_picture.py \
 	  -rd def=$(TOP_FINAL)/6_final.def -rd png=$(MFP_ROOT)/runs/top-6_final.png -rd width=800 \
-	  -rd lefs=$(VIEWS)/mfp_plane.lef
+	  -rd lefs=$(VIEWS)/mfp_plane.lef -rd placement=1
 
 # Views of the partition for the top, one corner a session, from the routed
 # database after its ECO. CI writes them from the clock tree database instead
