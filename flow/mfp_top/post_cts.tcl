@@ -222,6 +222,130 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# leaf balance
+# The register tree's level-4 branches reached the west column's registers
+# 100 to 170 ps before the rest at SS, at placement estimates (run 017), and
+# the routed top of run 018 had leaves up to 150 ps apart at FF. Scan hops
+# and short paths from early leaves into late ones took most of its 4,704
+# hold buffers. Each leaf buffer of clk whose registers arrive more than one
+# step ahead of the register mean gets a chain of buffers in front of it,
+# rounded down so that none ends up late. A leaf that also drives a clock
+# gate or a buffer is left alone, since a delay there would move a subtree
+# that is judged by its own leaves, and so is a leaf of a register that
+# drives a partition pin, whose early launch the boundary's setup uses.
+proc boundary_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver NULL
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "NULL"} {
+          break
+        }
+        set master [$driver getMaster]
+        if {[$master isSequential]} {
+          dict set found [$driver getName] 1
+          break
+        }
+        if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return $found
+}
+proc delay_leaf {driver count} {
+  set block [ord::get_db_block]
+  set input [$driver findITerm A]
+  set net [$input getNet]
+  lassign [$driver getLocation] x y
+  $input disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set name "[string map {/ _ . _ \$ _} [$driver getName]]_leaf_delay_$index"
+    set buffer [odb::dbInst_create $block $::mfp_balance_buffer $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $input connect $net
+}
+
+set boundary [boundary_registers]
+estimate_parasitics -placement
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set leaves [dict create]
+set all_times {}
+dict for {pin corners} [dict get $latencies clk] {
+  set time [expr {[dict get $corners $corner] * 1e12}]
+  lappend all_times $time
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set driver NULL
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    dict lappend leaves [$driver getName] $time
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+set delayed_leaves 0
+set leaf_buffers 0
+foreach leaf [lsort [dict keys $leaves]] {
+  set driver [$block findInst $leaf]
+  set movable 1
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[dict exists $boundary [$inst getName]]} {
+      set movable 0
+      continue
+    }
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      continue
+    }
+    # the tree builder's dummy loads drive nothing
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set movable 0
+      }
+    }
+  }
+  set times [dict get $leaves $leaf]
+  set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set count [expr {int(($mean - $leaf_mean) / $::env(MFP_BALANCE_STEP_PS))}]
+  if {!$movable || $count < 1} {
+    continue
+  }
+  delay_leaf $driver $count
+  incr delayed_leaves
+  incr leaf_buffers $count
+  utl::info FLW 957 [format "post_cts: leaf %s at %.1f ps, %d registers, %d buffers" $leaf $leaf_mean [llength $times] $count]
+}
+utl::info FLW 958 [format "post_cts: %d leaves delayed towards %.1f ps with %d buffers" $delayed_leaves $mean $leaf_buffers]
+
 estimate_parasitics -placement
 set registers [mean_clock_arrival clk $corner]
 set target [expr {$registers - $insertion}]
@@ -351,11 +475,15 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set port_cells [concat [port_registers $video_inputs in] [port_registers $video_outputs out]]
+set port_cells {}
+foreach inst [concat [port_registers $video_inputs in] [port_registers $video_outputs out]] {
+  dict set port_cells [$inst getName] $inst
+}
 set port_registers 0
 set delayed 0
-foreach inst [lsort -unique $port_cells] {
-  set cell [$inst getName]
+# by name: the handles' text, and so their order, changes from run to run
+foreach cell [lsort [dict keys $port_cells]] {
+  set inst [dict get $port_cells $cell]
   if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
