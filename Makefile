@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_OUT := build/signoff-runs
 RTL_FILES := rtl/common/*.sv rtl/plane/*.sv rtl/top/*.sv macros/*.sv tb/cells/kit_cells.sv
 
-.PHONY: lint bench bench-cases strip-rows-check four-state function early ci scan-flush formal signoff
+.PHONY: lint bench bench-cases strip-rows-check four-state function early ci scan-flush formal repeat-top signoff
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-MULTITOP --top-module mfp_top $(RTL_FILES)
@@ -46,6 +46,12 @@ scan-flush:
 # their failing cases
 formal:
 	scripts/formal_units.sh
+
+# a second build of the top from this build's placement, compared with the
+# first by checksums, and the comparison's failing case
+repeat-top:
+	scripts/repeat_top.sh build/repeat
+	scripts/repeat_top.sh cases build/repeat
 
 # both levels to GDS, the sign-off command on each, and the own checks
 signoff:
