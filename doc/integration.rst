@@ -8,8 +8,8 @@ a west column and the channels. It runs at 1.0 GHz and is signed off at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold. The behaviour at the
 ports is defined in the interface specification, and the floorplan, clocks
 and budgets are derived in the design plan. Measured figures on this page
-come from run 018, the single ``make signoff`` on a clean checkout of commit
-4225ac0, unless another run is named.
+come from run 019, the top's layout from the inputs of commit 9a00877 with
+the partition of run 014, unless another run is named.
 
 Outline and keep-out
 --------------------
@@ -108,19 +108,20 @@ and M6 straps every 5.4 um. The SRAMs' M4 supply pins connect to the M5
 straps that run over them.
 
 The static drop at the workload power is within its share at both levels
-(run 018, commit 4225ac0). The page Static IR drop of run 018 gives the
-worst points, reports and drop maps.
+(run 019). The page Static IR drop of run 018 gives the worst points,
+reports and drop maps of the previous top layout, whose figures differ from
+these by at most 0.07 points.
 
 =========  ========  ========  =========  =========  =======
 Level      Workload  Power     VDD drop   VSS drop   Limit
 =========  ========  ========  =========  =========  =======
-mfp_top    func      121.9 mW  1.414%     1.556%     2.0%
-mfp_top    shift     33.6 mW   0.414%     0.423%     2.0%
+mfp_top    func      121.5 mW  1.350%     1.556%     2.0%
+mfp_top    shift     33.5 mW   0.372%     0.417%     2.0%
 mfp_plane  func      25.2 mW   0.239%     0.169%     0.4%
 mfp_plane  shift     6.5 mW    0.062%     0.061%     0.4%
 =========  ========  ========  =========  =========  =======
 
-The drops of the two levels add, to 1.65% on VDD and 1.72% on VSS in func.
+The drops of the two levels add, to 1.59% on VDD and 1.73% on VSS in func.
 The requirement of 3% at 1.25 times the workload power leaves 2.4% at the
 measured power. The package and the chip's supply network above the bumps
 are not part of these figures.
@@ -144,17 +145,17 @@ chip's jitter. In the test modes a two-bit Johnson counter on test_clk makes
 four shift clocks of 200 MHz, shift_clk0 to shift_clk3, 1.25 ns apart. The
 partitions' clock pins are delayed so that the clock reaches their registers
 at the mean arrival of the top's own registers. The sign-off clock check of
-run 018 read these mean arrivals at the top's registers:
+run 019 read these mean arrivals at the top's registers:
 
 ==========  =========  =========  =========
 Clock       SS         TT         FF
 ==========  =========  =========  =========
-clk         539 ps     420 ps     352 ps
-ring_clk    369 ps     271 ps     215 ps
-shift_clk0  682 ps     514 ps     420 ps
+clk         543 ps     422 ps     354 ps
+ring_clk    367 ps     269 ps     214 ps
+shift_clk0  680 ps     513 ps     419 ps
 ==========  =========  =========  =========
 
-The port registers stay within 50 ps of the clk mean (33.7 ps at most, at FF).
+The port registers stay within 50 ps of the clk mean (31.9 ps at most, at FF).
 
 Port budgets
 ------------
@@ -213,7 +214,8 @@ constraints leave the partitions' registers out of the mean there too. Run
 018's flat timing still counted them, which moved the mean 11 ps later at FF
 and read hold -5.5 ps on s_axis_tdata[43]. With the top's own registers the
 same database reads +5.9 ps on that path in flat timing, against +5.8 ps in
-sign-off.
+sign-off. On run 019 the worst hold at FF is +1.6 ps flat and +1.5 ps in
+sign-off, on s_axis_tdata[11].
 
 Resets
 ------
@@ -283,8 +285,8 @@ give every chain's ports, length, output inversion and cells in order.
 The shift clocks are staggered by 1.25 ns so that the four partitions do not
 switch together. The requirement is 1.25 ns +/- 150 ps between the
 flip-flops of partitions p and p + 1, at SS and FF. On the routed top of run
-018 the stagger measured 1167.7 to 1310.9 ps at SS and 1219.9 to 1269.7 ps
-at FF. The shift power was 33.6 mW over the shift workload at 200 MHz.
+019 the stagger measured 1204.6 to 1268.3 ps at SS and 1231.6 to 1258.2 ps
+at FF. The shift power was 33.5 mW over the shift workload at 200 MHz.
 
 In capture (test_mode high, scan_en low) the functional logic runs on the
 shift clocks. The top and the ring node run on shift_clk0, so the ports that
@@ -294,8 +296,8 @@ macros keep their contents, and m_axis_tdata and m_axis_tuser, which pass
 through the register files, are undefined in capture. The paths from the top
 to partition 1 and from partition 3 back to the top have a 1.25 ns window,
 less 150 ps of uncertainty and 150 ps of stagger tolerance. Boundary paths
-keep at least 50 ps of functional setup slack for this, and run 018's flat
-timing measured +129.4 ps at SS in func.
+keep at least 50 ps of functional setup slack for this, and run 019's flat
+timing measured +154.3 ps at SS in func.
 
 Memory BIST
 -----------

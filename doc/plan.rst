@@ -244,6 +244,16 @@ placement estimates, gets a clone of its driver, fed from the same net and
 placed among half of its loads. A clone adds no stage to the branch, where a
 repeater would.
 
+After the clones, each leaf buffer of clk whose registers the clock reaches
+more than 25 ps (one BUFx4) ahead of the register mean, at placement
+estimates, gets a chain of buffers in front of it. Leaves that clock a
+register driving a partition pin keep their early launch, which the
+boundary's setup uses, and leaves with a clock gate or a buffer among their
+loads are left to their own subtrees. The branches behind the clones
+arrive late and are not moved, so the tree still spreads about 150 ps at FF
+when routed (run 019), and that skew is what most of the top's hold buffers
+serve.
+
 The flow's constraints time the functional clocks only, with the test
 controls free. Hold between the ring tree and the tree of the top's other
 registers in the scan modes, where both carry shift_clk0, is therefore
@@ -254,8 +264,9 @@ result is extracted, and a threshold-voltage touch-up then moves cells on
 setup paths under 20 ps from RVT to LVT, with the same footprint, so that
 nothing is routed again (run 017).
 
-Port budgets count from the mean clock arrival of the top's registers, and
-the port registers must stay within 50 ps of it. A port register that the
+Port budgets count from the mean clock arrival of the top's own registers,
+in sign-off and in flat timing alike, and the port registers must stay
+within 50 ps of it. A port register that the
 tree reaches more than 20 ps early gets a short chain of buffers at its
 clock pin.
 

@@ -50,3 +50,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 017,mfp_top,6_final,9.5,,6.3,0,0,4991,,sign-off PASS in both variants (29 passed); eco stage again with the threshold-voltage touch-up (3 cells to LVT) and 8 ps FF hold steps; 4696 hold buffers (6.96%)
 018,mfp_plane,eco,24.4,,7.2,0,0,4449.1,53.6,make signoff from a clean checkout at 4225ac0; database identical to run 014's; sign-off PASS in both variants (28 passed)
 018,mfp_top,6_final,10.4,,5.8,0,0,4992,,make signoff from a clean checkout at 4225ac0; sign-off PASS in both variants (30 passed); 230 shift-mode hold buffers; 1 cell to LVT; 4704 hold buffers (6.97%); flat timing hold -5.5 ps at FF (s_axis_tdata[43])
+019,mfp_plane,eco,24.4,,7.2,0,0,4449.1,53.6,layout of run 014 unchanged; sign-off PASS in both variants again with --record after the band-fill change (28 passed); outline goal met
+019,mfp_top,6_final,32.5,,1.5,0,0,4951,,rebuilt from synthesis (inputs of 9a00877): one port reference flat and in sign-off; port registers walked by name; 16 early leaves delayed (50 buffers); sign-off PASS in both variants (29 passed); 4437 hold buffers (6.63%); flat timing 54 of 54; second build from the same placement identical at the tree and after routing

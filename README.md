@@ -9,74 +9,83 @@ AXI4-Stream. It is one top level, `mfp_top`, holding four copies of one
 hardened partition, `mfp_plane`, with 40 SRAM macros in all.
 
 Both levels give **SIGNOFF PASS** from the machine's `signoff` command, in
-both variants (functional and shift workloads) and all four modes, in run
-018: one `make signoff` on a fresh clone of commit 4225ac0 with an empty
-build folder, which rebuilt both levels from RTL to GDS and ran the sign-off
-command and the project's own checks (20 passed, 1 failed). One own check
-stays open, in `signoff/pending`: flat timing across the hierarchy reads
-hold -5.5 ps at FF in func and bist on s_axis_tdata[43], which sign-off
-passes at +5.8 ps. RTL freeze is declared at commit 3d595fc (see the plan,
-section RTL freeze).
+both variants (functional and shift workloads) and all four modes, on the
+layouts of run 019 (layout inputs of commit 9a00877; the top rebuilt from
+synthesis in the working build folder, the partition unchanged since run
+014), with the outline goals of RTL freeze met. Every own check passes on
+that build except the hand-off views' check, which finds no port timing in
+the top's two shift-mode Liberty models (`signoff/pending`). Run 019 is not
+a clean-checkout pass: the last `make signoff` from a fresh clone is run 018
+(commit 4225ac0), whose one miss, flat timing, came from a second port
+reference that run 019 removed. RTL freeze is declared at commit 3d595fc
+(see the plan, section RTL freeze).
 
-![mfp_top routed with its four partitions, run 018](runs/top-6_final.png)
+![mfp_top placement with its four partitions, register files, channels and keep-out, run 019](runs/top-6_final.png)
 
 ## Targets and results
 
 Figures are from the runs named; `runs/runs.csv` is the table of runs,
 `runs/*.rst` the records and `runs/signoff.csv` the figures that the sign-off
-command recorded.
+command recorded (renewed in run 019).
 
 | Target | Required | Measured | From |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +24.4 ps (SS), hold +7.2 ps (FF) | run 018 |
-| core clock, top | 1.0 GHz | sign-off setup slack +10.4 ps (SS), hold +5.8 ps (FF, func), +8.0 ps (FF, shift) | run 018 |
-| band row, four planes | at most 96 cycles | 96.00 | bench, test=workload |
-| band fill | at most 10,000 cycles | 1 | bench, test=workload |
-| cells, partition | about 27,000 | 27,758 at synthesis | run 018 |
-| cells, top | about 18,000 | 29,535 at synthesis, 4,704 hold buffers in the final layout (within the size limit) | run 018 |
-| macros placed | 40 | 32 SRAMs and 8 register files | run 018 |
-| partition utilization | 54% | 53.6% in the final layout | run 018 |
-| top channels | at most 12 um | within 12 um (floorplan check on the final top, 374,494 checks) | run 018 |
-| SLVT cells | at most 32% | 15.39% (partition), 0% (top) | run 018 |
-| hold buffers | under 8% of cell area | 5.18% (partition), 6.97% (top), final layouts | run 018 |
-| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 018 |
-| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1167.7 to 1310.9 ps (SS), 1219.9 to 1269.7 ps (FF), routed top | run 018 |
-| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW; top 1.41% (VDD) and 1.56% (VSS) at 121.9 mW | run 018 |
-| static IR drop, shift | as functional | partition 0.062% at 6.5 mW; top 0.41% (VDD) and 0.42% (VSS) at 33.6 mW | run 018 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 passed), top SIGNOFF PASS (30 passed), both variants | run 018 |
+| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +24.4 ps (SS), hold +7.2 ps (FF) | run 019 (layout of run 014) |
+| core clock, top | 1.0 GHz | sign-off setup slack +32.5 ps (SS), hold +1.5 ps (FF, func and bist), +8.0 ps (FF, shift and capture) | run 019 |
+| flat timing, top with partitions | the budgets in one flat netlist, R18's 50 ps at the boundaries | 54 of 54 pass in every mode at SS and FF; hold at FF +1.6 ps (s_axis_tdata[11]); boundary setup +154.3 ps at SS | run 019 |
+| band row, four planes | at most 96 cycles | 96.00 | bench, test=workload, run 019 |
+| band fill, every band start | at most 10,000 cycles | 1,762 (the first band of the second frame) | bench, test=workload, run 019 |
+| cells, partition | about 27,800 (plan, Sizes) | 27,758 at synthesis | run 019 |
+| cells, top | about 29,500 (plan, Sizes) | 29,535 at synthesis, 4,437 hold buffers in the final layout (within the size limit) | run 019 |
+| outline | partition 20,220 um2, top 141,380 um2 | 20,219.8 and 141,373.5 um2 | run 019 |
+| macros placed | 40 | 32 SRAMs and 8 register files | run 019 |
+| partition utilization | 54% | 53.6% in the final layout | run 014 layout, signed off in 019 |
+| top channels | at most 12 um | within 12 um (floorplan check on the final top, 374,445 checks) | run 019 |
+| SLVT cells | at most 32% | 15.39% (partition), 0% (top) | run 019 |
+| hold buffers | under 8% of cell area | 5.18% (partition), 6.63% (top, 4,437 buffers) | run 019 |
+| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 019 |
+| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1204.6 to 1268.3 ps (SS), 1231.6 to 1258.2 ps (FF), routed top | run 019 |
+| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW; top 1.35% (VDD) and 1.56% (VSS) at 121.5 mW | run 019 |
+| static IR drop, shift | as functional | partition 0.062% at 6.5 mW; top 0.37% (VDD) and 0.42% (VSS) at 33.5 mW | run 019 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed, goals included), both variants | run 019 |
+| repeatable layout | the same inputs give the same layout | a second top build from the same placement gave identical tree and routed DEF and netlists | run 019 |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model, the RTL of both
 levels (frozen at 3d595fc), the self-checking bench (twelve runs, passing on
-the RTL and on both levels' netlists), coverage and mutants, the four-state
-reset simulation, both levels to SIGNOFF PASS in both variants from one
-`make signoff` on a clean checkout, both layouts to GDS with
-threshold-voltage and buffer ECO stages, the
-shift-workload variants of both sign-off configurations, the top's grid
-(drop within 2.0% on both rails and in both workloads), the scan flush
-through all 46 chains, the shift stagger, channel, utilization, SLVT and
-hold-buffer targets on the final layouts, and flat timing inside the
-partitions and across every boundary in every mode (R18's 50 ps of capture
-margin met).
+the RTL and on both levels' netlists), coverage and mutants, unit proofs for
+the behaviour that the bench cannot see at the ports (`make formal`), the
+four-state reset simulation, both layouts to GDS with threshold-voltage and
+buffer ECO stages, both levels to SIGNOFF PASS in both variants, the top's
+grid, the scan flush through all 46 chains, the shift stagger, channel,
+utilization, SLVT, outline and hold-buffer targets on the final layouts,
+flat timing in every mode at SS and FF with one port reference, a top
+layout that repeats exactly, the hand-off views (`make views`) and the
+integration notes (`doc/integration.rst`).
 
-Run 018 is one `make signoff` from a clean checkout (commit 4225ac0, a
-fresh clone and an empty build folder, 4 h 12 min on 15 CPUs): both levels
-from RTL to GDS with their ECO stages, `signoff run` on each level in both
-variants, and the own checks (record `runs/018-clean-checkout-signoff.rst`).
-The partition's database came out identical to run 014's. The top's
-differs in detail from run 017's (layout built in runs 016 and 017), with
-setup +10.4 ps and hold +5.8 ps in sign-off. Open, in `signoff/pending`:
+Run 019 (record `runs/019-reference-repeatability-hold.rst`) made three
+changes to the top. The constraints now count the port budgets from the
+top's own registers also when the block is timed flat, as the interface
+specification states, which closed run 018's flat-timing miss. The
+port-delay step of the tree walks its registers by name, and a second build
+from the same placement gave identical databases. A new step delays the
+tree's early leaves towards the register mean, which took the hold buffers
+from 4,704 to 4,437; the rest are mostly skew between the top's tree
+branches (clock-driver clones and the tree builder's wire repeaters), which
+that step does not reach.
 
-- flat timing (own check): hold -5.5 ps at FF in func and bist on
-  s_axis_tdata[43] into the ingress entry register, which sign-off passes
-  at +5.8 ps. Read flat, the port budgets count from the mean of every
-  register on clk, the partitions' included; the design plan (Clocks and
-  modes) and sign-off take the top's registers alone. Inside the
-  partitions, across every boundary and on the top's other paths it passes.
-  The gap between the two references on this path is 11.3 ps; a hold
-  margin of that size on the video inputs' endpoints in the buffer ECO is
-  the fix intended for the next rebuild (not tried).
+Open:
+
+- hand-off views (own check, `signoff/pending`): the top's shift-mode
+  Liberty models (SS and FF) hold only clock-tree arcs, because the timing
+  model is written against clocks defined on ports and the shift clocks are
+  generated at the clock muxes. The shift and capture SDC carry the scan
+  ports' budgets instead. 49 of 51 view checks pass.
+- a `make signoff` from a clean checkout of the closing commit has not been
+  run on these changes; run 019 rebuilt the top in the working build folder.
+- hold at FF in func on the video inputs is thin: +1.5 ps in sign-off
+  (s_axis_tdata[11]) and +1.6 ps flat, with 14 endpoints under 5 ps.
 
 Runs 016 and 017 closed the scan input's setup into the ring node, setup
 at the video ports, hold at FF in shift and capture and slew at SS (records
@@ -88,35 +97,38 @@ above sign-off's one-corner figure, and the ECO's new nets carry no
 parasitics in its session (the likely cause of the rest, not confirmed);
 the touch-up after routing covers both.
 
-Known weaknesses: partition mutants that survive because the behaviour they
-change is not visible at the ports as the specification stands (an SRAM
-enable in test mode, a partial frame's sof, the BIST status reset, the tap
-read's reset), and top survivor 100 (an SRAM BIST address bit while the SRAM
-is idle, shown unobservable by reading the RTL, not by a proof); raising
-test_mode gives the flops of partitions 2 and 3 one clock edge, since the
-cleared counter holds their shift clocks high (harmless for shift, to be
-known for ATPG set-up); the scan flush is a zero-delay connectivity and
-phase check, not a timing check; the flow repairs hold against the
-functional clocks only, and hold between the ring node and the rest of the
-top in the scan modes is left to the buffer ECO, which reads shift mode one
-corner at a time with copies of the kit's sequential Liberty whose clock
-gates carry no arc condition (`make -f flow/flow.mk seq-libs`). With
-shift_clk0 timed in the flow, the flow's timer put 165 ps between the early
-and late arrivals at the shift-clock counter's output and credited no
-reconvergence pessimism there, which sign-off's timer does (30 ps); the
-cause was not found (run 014). In func and bist the scan inputs are false
-paths because scan_en is held low; the evidence is the bench, which drives
-every scan input with random values in those modes (outside the two power
-workloads) and passes on the final netlists in the gate-level check, and its
-bad input `scan_input_leak`, not a formal proof. The top's layout does not repeat exactly: the
-clock tree database of run 018 differs from run 016's at the same inputs,
-because the step that delays early port registers (`flow/mfp_top/post_cts.tcl`)
-walks them in an order sorted by object handle, whose text changes from run
-to run. On a copy, with the loop taken in name order, two tree runs from run
-018's placement gave identical databases (run 018 record). That change
-alters the top's layout from the tree on, so it is not in the flow yet; it
-belongs with the next full rebuild and sign-off. The partition's layout
-repeated exactly.
+Known weaknesses: sign-off's mutant figures do not move with the unit
+proofs, because its bench may not reach inside the design; the partition
+keeps five survivors there (an SRAM enable stuck on, the SRAM enables'
+reset value, a partial frame's sof, the BIST status reset, the tap read's
+reset) and the top one (survivor 100, a BIST element bit while idle). Each
+is answered outside the bench: three by proofs that fail on the mutant, two
+by equivalence proofs of the unit with and without it (`make formal`), and
+the partial frame's sof by the specification, which leaves it free. Parts
+of the two equivalence proofs rest on reading the RTL (the two copies share
+one read-data input, and the strip buffer's registering of the BIST pins is
+outside the proof). Raising test_mode gives the flops of partitions 2 and 3
+one clock edge, since the cleared counter holds their shift clocks high
+(harmless for shift, to be known for ATPG set-up); the scan flush is a
+zero-delay connectivity and phase check, not a timing check; the flow
+repairs hold against the functional clocks only, and hold between the ring
+node and the rest of the top in the scan modes is left to the buffer ECO,
+which reads shift mode one corner at a time with copies of the kit's
+sequential Liberty whose clock gates carry no arc condition
+(`make -f flow/flow.mk seq-libs`). With shift_clk0 timed in the flow, the
+flow's timer put 165 ps between the early and late arrivals at the
+shift-clock counter's output and credited no reconvergence pessimism there,
+which sign-off's timer does (30 ps); the cause was not found (run 014). In
+func and bist the scan inputs are false paths because scan_en is held low;
+the evidence is the bench, which drives every scan input with random values
+in those modes (outside the two power workloads) and passes on the final
+netlists in the gate-level check, and its bad input `scan_input_leak`, not a
+formal proof. The top's tree is judged at placement estimates, with clock
+wires at M5's resistance, where its early branches read only 70 to 105 ps
+ahead at SS; routed, its leaves spread about 150 ps at FF. The buffer ECO
+stage was not run twice for the repeat check. The hand-off views' check
+does not read the GDS, the SPEF, the chain file or the bump list beyond
+their presence.
 
 ## Layout of the repository
 
@@ -151,8 +163,11 @@ built-in `read_slang`, Verilator, OpenROAD with OpenROAD-flow-scripts
 | `make function` | bench and mutants through `signoff` |
 | `make four-state` | four-state reset simulation in Icarus, and its failing case |
 | `make scan-flush` | scan flush through every chain of both final netlists, and its cases |
+| `make formal` | unit proofs of behaviour that the bench cannot see at the ports, and their failing cases |
+| `make views` | hand-off views of both final layouts under `build/handoff` (`make views-check` reads them back, `make views-cases` shows the check failing on bad views) |
+| `make repeat-top` | a second build of the top from the same placement, compared with the first by DEF and netlist checksums, and the comparison's failing case |
 | `make ci` | the landing checks (this is the test command) |
-| `make signoff` | both levels to GDS with their ECOs, `signoff run` in both variants, and the project's own checks, with the partition's sign-off beside the top's layout (about 4 h 15 min on 15 CPUs; the layouts run on `MAIN_CPUS` at `NUM_CORES` threads, the work beside them on `SIDE_CPUS`); the log of each step is in `build/signoff-all/` |
+| `make signoff` | both levels to GDS with their ECOs, `signoff run` in both variants, and the project's own checks, with the partition's sign-off beside the top's layout (about 4 h 15 min on 15 CPUs; the layouts run on `MAIN_CPUS` at `NUM_CORES` threads, the work beside them on `SIDE_CPUS`); the log of each step is in `build/signoff-all/`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make -f flow/flow.mk plane-eco` | partition to its final routed database, ECO and GDS |
 | `make -f flow/flow.mk plane-signoff` | full sign-off run of the partition (`plane-signoff-shift` for the shift variant) |
 | `make -f flow/flow.mk top-eco` | top to its final routed database, threshold-voltage and buffer ECOs (with the shift-mode hold analysis), the threshold-voltage touch-up on the extracted result, and GDS |
