@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Rebuilds both levels to GDS from the checkout and runs the sign-off
-# command on each, then the project's own checks. Every step runs whatever
-# failed before it, so that one pass lists every miss.
+# command on each, then the project's own checks and the hand-off views.
+# Every step runs whatever failed before it, so that one pass lists every
+# miss.
 #
 # Steps that do not depend on each other run side by side: the partition's
 # sign-off and checks while the top is laid out, then the top's two sign-off
@@ -61,6 +62,7 @@ step plane_chains main_flow plane-chains
   step plane_signoff side_flow plane-signoff
   step plane_signoff_shift side_flow plane-signoff-shift
   step four_state taskset -c "$side_cpus" make four-state
+  step formal taskset -c "$side_cpus" make formal
   step bench_cases taskset -c "$side_cpus" tb/run.sh --cases
   step plane_scan_flush taskset -c "$side_cpus" scripts/scan_flush.sh mfp_plane
   step scan_flush_cases taskset -c "$side_cpus" scripts/scan_flush.sh cases
@@ -83,6 +85,9 @@ step flat_timing make -f flow/flow.mk flat-timing TOP_CPUS=0-1 &
     TOP_CHECK_ODB=build/flow/results/asap7/mfp_top/eco/6_final.odb
   step top_shares make -f flow/flow.mk top-shares NUM_CORES=4 TOP_CPUS=2-5
   step top_stagger make -f flow/flow.mk top-stagger NUM_CORES=4 TOP_CPUS=2-5
+  step views make views VIEWS_CPUS=2-5
+  step views_check make views-check CHECK_VIEWS_CPUS=2-5
+  step views_cases make views-cases CHECK_VIEWS_CPUS=2-5
 ) &
 step top_scan_flush taskset -c 6-14 scripts/scan_flush.sh mfp_top &
 wait

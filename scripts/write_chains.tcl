@@ -43,7 +43,11 @@ proc clock_root {inst} {
     if {$driver eq "NULL" || [string match DFF* [[$driver getMaster] getName]]} {
       return [$net getName]
     }
-    # In the scan modes a clock mux passes its B1 input, the shift clock.
+    # In the scan modes a clock mux passes its B1 input, the shift clock,
+    # which the constraints name by the mux's phase.
+    if {[regexp {^u_test_ctrl/u_(\w+)_clock_mux/u_mux$} [$driver getName] -> owner]} {
+      return [expr {[regexp {^plane([1-3])$} $owner -> phase] ? "shift_clk$phase" : "shift_clk0"}]
+    }
     set through {A CLK}
     if {[string match AO22* [[$driver getMaster] getName]]} {
       set through B1
