@@ -147,7 +147,10 @@ largest group.
 What limits it: the flow judges the tree at placement estimates, where the
 west column's branches read only 70 to 105 ps early at SS, while the routed
 tree spreads further, and the late branches behind the clones are not moved
-at all. A trial that delayed the early leaves to the 75th percentile in
+at all. On the register paths that carry hold buffers, the launch clocks lie
+at 266 to 354 ps and the capture clocks at 370 to 432 ps at FF (10th to 90th
+percentile) in this run, against 262 to 353 and 372 to 431 ps in run 018,
+so the routed spread barely moved. A trial that delayed the early leaves to the 75th percentile in
 place of the mean (35 leaves, 85 buffers) left the tree stage's hold repair
 unable to work within the setup margin (7 buffers inserted, worst hold
 -71 ps left to later stages), so it was not taken.
