@@ -246,3 +246,11 @@ Not run or still open
   the clock-driver clones keep most of the hold buffers. Moving the clones'
   inputs, or judging the tree at global route, is the next step at this
   cause; neither was tried.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit d5ebc92, with an empty HOME, passed
+5 of 5 (elaboration check, four-state run, unit proofs, flow through
+placement, and bench, coverage and mutants through the sign-off command) in
+16 min.
