@@ -86,6 +86,9 @@ Open:
   run on these changes; run 019 rebuilt the top in the working build folder.
 - hold at FF in func on the video inputs is thin: +1.5 ps in sign-off
   (s_axis_tdata[11]) and +1.6 ps flat, with 14 endpoints under 5 ps.
+- release 1.0 (`signoff run --release` on both levels and `make views` on
+  the same build) waits for that clean-checkout pass; no release is named
+  yet.
 
 Runs 016 and 017 closed the scan input's setup into the ring node, setup
 at the video ports, hold at FF in shift and capture and slew at SS (records
