@@ -326,11 +326,38 @@ final ECO databases of both levels. They are the GDS, the LEF abstracts,
 Liberty at SS, TT and FF in func and at SS and FF in shift, the netlists with
 and without physical-only cells, SPEF for each corner, the SDC of each mode
 as written by the timer, the scan chain definitions, and the supply and bump
-list. ``make views-check`` reads them back. The top's two shift-mode Liberty
-models carry no port timing, because the timing model is written against
-clocks defined on ports and the shift clocks are generated at the clock
-muxes. The scan ports' budgets are given in the SDC of the shift and capture
-modes instead.
+list. ``make views-check`` reads them back. Each timing model is written in
+a session of its own with one corner loaded, from the mode's constraints
+without the input ports' driving cell.
+
+The timer's model writer relates arcs only to clocks that are defined on
+ports. In shift mode the top's scan clocks are generated clocks at the clock
+muxes, derived from test_clk, so the top's shift-mode models (SS and FF) get
+their port arcs from ``flow/handoff/generated_clock_arcs.tcl`` in the same
+session:
+
+* Every arc is related to test_clk and counts from the rising edge of
+  test_clk at which the port's shift clock (shift_clk0 to shift_clk3) rises.
+  Each shift clock rises at every fourth test_clk edge, the four one
+  test_clk period apart (see Scan shift and capture). A timer that reads
+  the model with test_clk alone times each port against the next test_clk
+  edge; the shift clocks' four-period cycle is a multicycle of 4 on those
+  paths.
+* Inputs carry setup and hold constraints, outputs a clock-to-output delay
+  and transition over the output load. Clock uncertainty and derates are
+  left out, as in the timer's own models.
+* Outputs are measured at the port, through the port's extracted wire. The
+  timer's own models count a shorter time at small loads: on the
+  partition's shift model at SS (run 019's databases), where both can be
+  written, the setup and hold constraints of all 93 inputs agree to
+  0.001 ps; at loads of 23 fF and more the clock-to-output delays agree
+  within -21 to +11 ps, and at smaller loads ours are up to 46 ps later,
+  with transitions up to 163 ps slower where a long port wire sets the
+  slew.
+* 13 ports with a budget have no arc, as no path reaches them: m_axis_tdata
+  bits 30, 31, 62, 63, 94, 95, 126 and 127 are tied low, and s_axis_tdata
+  bits 92 to 95 and s_axis_tlast are not read. The timer's own func-mode
+  models leave them without an arc as well.
 
 Estimates
 ---------

@@ -41,3 +41,18 @@ read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $out/${level}_${mode}_$corner.lib
+
+# Ports whose budgets name a generated clock get no arc from
+# write_timing_model (the top's shift clocks, generated at the clock muxes):
+# their arcs are computed here and added, related to the master's port, at
+# the output loads that write_timing_model gave the partition's outputs.
+source [file dirname [info script]]/generated_clock_arcs.tcl
+set generated [gc_generated_clocks $model_sdc]
+set ports [dict filter [gc_port_delays $model_sdc] script {port value} {
+  dict exists $generated [lindex $value 1]
+}]
+if {[dict size $ports]} {
+  set arcs [gc_compute_arcs $ports $generated {2.88 5.76 11.52 23.04 46.08 92.16 184.32}]
+  set added [gc_add_to_model $out/${level}_${mode}_$corner.lib $arcs {2.88 5.76 11.52 23.04 46.08 92.16 184.32}]
+  puts "generated-clock arcs: [dict size $ports] ports with budgets, $added with arcs added"
+}

@@ -13,8 +13,8 @@ both variants (functional and shift workloads) and all four modes, on the
 layouts of run 019 (layout inputs of commit 9a00877; the top rebuilt from
 synthesis in the working build folder, the partition unchanged since run
 014), with the outline goals of RTL freeze met. Every own check passes on
-that build except the hand-off views' check, which finds no port timing in
-the top's two shift-mode Liberty models (`signoff/pending`). Run 019 is not
+that build; the hand-off views' check passes since the top's shift-mode
+models were given their port arcs (see Open). Run 019 is not
 a clean-checkout pass: the last `make signoff` from a fresh clone is run 018
 (commit 4225ac0), whose one miss, flat timing, came from a second port
 reference that run 019 removed. RTL freeze is declared at commit 3d595fc
@@ -77,11 +77,13 @@ that step does not reach.
 
 Open:
 
-- hand-off views (own check, `signoff/pending`): the top's shift-mode
-  Liberty models (SS and FF) hold only clock-tree arcs, because the timing
-  model is written against clocks defined on ports and the shift clocks are
-  generated at the clock muxes. The shift and capture SDC carry the scan
-  ports' budgets instead. 49 of 51 view checks pass.
+- hand-off views: run 019's views failed 2 of 51 checks, because the
+  top's shift-mode Liberty models (SS and FF) held only clock-tree arcs (the
+  timer's model writer relates arcs only to clocks defined on ports, and the
+  shift clocks are generated at the clock muxes). The models now get those
+  ports' arcs from `flow/handoff/generated_clock_arcs.tcl`, related to
+  test_clk (integration notes, section Views); on run 019's databases all
+  51 checks pass. A clean-checkout build with this change has not been run.
 - a `make signoff` from a clean checkout of the closing commit has not been
   run on these changes; run 019 rebuilt the top in the working build folder.
 - hold at FF in func on the video inputs is thin: +1.5 ps in sign-off
