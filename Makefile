@@ -68,3 +68,10 @@ views-check:
 
 views-cases:
 	CHECK_VIEWS_CPUS=$${CHECK_VIEWS_CPUS:-$(TOP_CPUS)} scripts/check_views.sh cases
+
+# the release bars of the sign-off command on both levels and both
+# variants, from this build's layouts (after make signoff, whose partition
+# runs the top's runs read)
+.PHONY: release
+release:
+	scripts/release.sh

@@ -173,6 +173,7 @@ built-in `read_slang`, Verilator, OpenROAD with OpenROAD-flow-scripts
 | `make repeat-top` | a second build of the top from the same placement, compared with the first by DEF and netlist checksums, and the comparison's failing case |
 | `make ci` | the landing checks (this is the test command) |
 | `make signoff` | both levels to GDS with their ECOs, `signoff run` in both variants, the project's own checks and the hand-off views with their check, with the partition's sign-off beside the top's layout (about 4 h 15 min on 15 CPUs; the layouts run on `MAIN_CPUS` at `NUM_CORES` threads, the work beside them on `SIDE_CPUS`); the log of each step is in `build/signoff-all/`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release` | `signoff run --release` on both levels and both variants from this build's layouts, after `make signoff` (folders under `build/pd/release`) |
 | `make -f flow/flow.mk plane-eco` | partition to its final routed database, ECO and GDS |
 | `make -f flow/flow.mk plane-signoff` | full sign-off run of the partition (`plane-signoff-shift` for the shift variant) |
 | `make -f flow/flow.mk top-eco` | top to its final routed database, threshold-voltage and buffer ECOs (with the shift-mode hold analysis), the threshold-voltage touch-up on the extracted result, and GDS |
