@@ -9,7 +9,10 @@ a west column and the channels. It runs at 1.0 GHz and is signed off at SS
 ports is defined in the interface specification, and the floorplan, clocks
 and budgets are derived in the design plan. Measured figures on this page
 come from run 019, the top's layout from the inputs of commit 9a00877 with
-the partition of run 014, unless another run is named.
+the partition of run 014, unless another run is named. Release 1.0 is the
+build of run 020, a clean-checkout pass of commit a1d4bc8 whose layouts of
+both levels are byte-identical to run 019's and whose sign-off figures are
+the same.
 
 Outline and keep-out
 --------------------
@@ -347,13 +350,13 @@ session:
   and transition over the output load. Clock uncertainty and derates are
   left out, as in the timer's own models.
 * Outputs are measured at the port, through the port's extracted wire. The
-  timer's own models count a shorter time at small loads: on the
-  partition's shift model at SS (run 019's databases), where both can be
-  written, the setup and hold constraints of all 93 inputs agree to
-  0.001 ps; at loads of 23 fF and more the clock-to-output delays agree
-  within -21 to +11 ps, and at smaller loads ours are up to 46 ps later,
-  with transitions up to 163 ps slower where a long port wire sets the
-  slew.
+  timer's own models count a shorter time at small loads. On the
+  partition's shift model at SS, where both can be written
+  (``scripts/compare_model_arcs.sh`` on run 020's build), the setup and
+  hold constraints of all 93 inputs agree to 0.001 ps. At loads of 23 fF
+  and more the clock-to-output delays lie -21 to +11 ps from the timer's;
+  at smaller loads they lie -0.5 to +46 ps from it, and the transitions
+  up to 163 ps slower where a long port wire sets the slew.
 * 13 ports with a budget have no arc, as no path reaches them: m_axis_tdata
   bits 30, 31, 62, 63, 94, 95, 126 and 127 are tied low, and s_axis_tdata
   bits 92 to 95 and s_axis_tlast are not read. The timer's own func-mode

@@ -32,9 +32,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 011,mfp_top,5_1_grt,2.5,0,8.0,0,,,,one reset copy a unit; -47.6 ps before repair
 011,mfp_top,6_final,10.9,0,-321.3,0,5,4697,,sign-off; hold -21.9 ps in func (FF) and -321.3 ps in shift (SS); IR 4.45%; 1617 hold buffers (2.55%)
 012,mfp_plane,6_final,16.0,0,8.9,0,0,4484,53.8,sign-off PASS in both variants; slew repair aims 15% under the limit; one root buffer at the clock port; 3619 hold buffers (5.88%); SLVT 15.09%
-012,mfp_top,6_final,-29.4,-96.6,-100.1,0,,,,sign-off FAIL; repeated partition clock pins; VDD drop within 2.0%, VSS 3.55%; hold -21.0 ps (FF func) and -100 ps (SS shift); 5667 hold buffers (8.35%)
+012,mfp_top,6_final,-29.4,-96.6,-100.1,0,,,,"sign-off FAIL; repeated partition clock pins; VDD drop within 2.0%, VSS 3.55%; hold -21.0 ps (FF func) and -100 ps (SS shift); 5667 hold buffers (8.35%)"
 013,mfp_top,5_1_grt,,,17.9,0,,,,flow view after the global-route repairs; hold margin 20 ps; slew repaired again after the timing repair (30 nets)
-013,mfp_top,6_final,-68.0,-1518.0,-369.4,0,0,5293,,sign-off FAIL; six-strap M8/M9 bump groups (VDD 1.41%, VSS 1.56%); ring tree delayed 13 buffers; 19 port registers delayed; hold -369.4 ps (SS shift) and -36.4 ps (FF func); 10170 hold buffers (14.01%)
+013,mfp_top,6_final,-68.0,-1518.0,-369.4,0,0,5293,,"sign-off FAIL; six-strap M8/M9 bump groups (VDD 1.41%, VSS 1.56%); ring tree delayed 13 buffers; 19 port registers delayed; hold -369.4 ps (SS shift) and -36.4 ps (FF func); 10170 hold buffers (14.01%)"
 014,mfp_plane,6_final,24.4,0,7.2,0,0,4449,53.6,sign-off PASS in both variants after a rebuild from an empty build folder; 3159 hold buffers (5.18%); SLVT 15.39%
 014,mfp_top,4_1_cts,,,-384.9,,,,,first try: repeaters on clock nets over 60 um after the tree; 11043 hold endpoints at the tree stage; stopped
 014,mfp_top,4_1_cts,,,-366.5,,,,,second try: shift_clk0 timed in the flow after the tree; 10976 hold endpoints at the tree stage; stopped
@@ -46,9 +46,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 016,mfp_top,5_1_grt,10.9,,-4.3,0,,,,41 setup endpoints repaired; 9 hold buffers; hold repair held back by the setup margin
 016,mfp_top,6_final,-35.3,,-186.0,0,0,,,routed database before the buffer ECO (signoff --only timing): setup -35.3 ps (s_axis_tvalid); hold -19.6 ps (FF func) and -186.0 ps (SS shift); 15 slew pins at SS
 016,mfp_top,6_final,-2.0,-13.5,0.04,0,0,4988,,first buffer ECO (10 ps setup margin); sign-off FAIL 26 passed: setup -2.0 ps (m_axis_tready); slew and scan-mode hold pass; crossing entry out of date
-016,mfp_top,6_final,-2.0,-11.8,-0.19,0,0,4988,,buffer ECO at a 25 ps setup margin; sign-off FAIL 27 passed (electrical only on run 015's pending rows); setup -2.0 ps (m_axis_tready, 16 endpoints); hold -0.19 ps (FF shift, ring_in_data[11]); no slew pin; 4650 hold buffers (6.90%)
+016,mfp_top,6_final,-2.0,-11.8,-0.19,0,0,4988,,"buffer ECO at a 25 ps setup margin; sign-off FAIL 27 passed (electrical only on run 015's pending rows); setup -2.0 ps (m_axis_tready, 16 endpoints); hold -0.19 ps (FF shift, ring_in_data[11]); no slew pin; 4650 hold buffers (6.90%)"
 017,mfp_top,6_final,9.5,,6.3,0,0,4991,,sign-off PASS in both variants (29 passed); eco stage again with the threshold-voltage touch-up (3 cells to LVT) and 8 ps FF hold steps; 4696 hold buffers (6.96%)
 018,mfp_plane,eco,24.4,,7.2,0,0,4449.1,53.6,make signoff from a clean checkout at 4225ac0; database identical to run 014's; sign-off PASS in both variants (28 passed)
 018,mfp_top,6_final,10.4,,5.8,0,0,4992,,make signoff from a clean checkout at 4225ac0; sign-off PASS in both variants (30 passed); 230 shift-mode hold buffers; 1 cell to LVT; 4704 hold buffers (6.97%); flat timing hold -5.5 ps at FF (s_axis_tdata[43])
 019,mfp_plane,eco,24.4,,7.2,0,0,4449.1,53.6,layout of run 014 unchanged; sign-off PASS in both variants again with --record after the band-fill change (28 passed); outline goal met
 019,mfp_top,6_final,32.5,,1.5,0,0,4951,,rebuilt from synthesis (inputs of 9a00877): one port reference flat and in sign-off; port registers walked by name; 16 early leaves delayed (50 buffers); sign-off PASS in both variants (29 passed); 4437 hold buffers (6.63%); flat timing 54 of 54; second build from the same placement identical at the tree and after routing
+020,mfp_plane,eco,24.4,,7.2,0,0,4449.1,53.6,make signoff from a clean checkout at a1d4bc8; database identical to runs 014 and 019; sign-off PASS in both variants (28 passed); --release PASS in both variants (29 passed)
+020,mfp_top,6_final,32.5,,1.5,0,0,4951,,make signoff from a clean checkout at a1d4bc8; databases identical to run 019's at the tree and after routing and the ECO; sign-off PASS in both variants (29 passed); flat timing 54 of 54; views 49 of 51 at a1d4bc8 and 51 of 51 with the scripts of 7d78e45; --release PASS in both variants (30 passed)

@@ -20,9 +20,9 @@
 #   output loads of the model's table: the master's period less the worst
 #   setup slack, and the slew at the port.
 #
-# On a port clock the same computation was compared with write_timing_model's
-# own arcs (the partition's shift model at SS, run 019's databases): the
-# setup and hold constraints agreed to 0.001 ps.
+# On a port clock the same computation can be compared with
+# write_timing_model's own arcs: scripts/compare_model_arcs.sh does so on the
+# partition's shift model.
 
 # The model SDC's lines, continuations joined.
 proc gc_sdc_lines {sdc} {
@@ -235,26 +235,4 @@ proc gc_add_to_model {lib arcs loads} {
   puts -nonewline $file [join $output "\n"]
   close $file
   return $added
-}
-
-# port -> {type -> values} of a write_timing_model Liberty, for comparison
-proc gc_model_values {lib} {
-  set input [open $lib]
-  set text [read $input]
-  close $input
-  set result [dict create]
-  set pin ""
-  set type ""
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
-      set pin $name
-    } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> value]} {
-      set type $value
-    } elseif {[regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> group]} {
-      set current $group
-    } elseif {[regexp {values\("([^"]+)"\)} $line -> values]} {
-      dict set result $pin $type,$current [lmap value [split $values ","] {string trim $value}]
-    }
-  }
-  return $result
 }
