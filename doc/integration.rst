@@ -111,9 +111,9 @@ and M6 straps every 5.4 um. The SRAMs' M4 supply pins connect to the M5
 straps that run over them.
 
 The static drop at the workload power is within its share at both levels
-(run 019). The page Static IR drop of run 018 gives the worst points,
-reports and drop maps of the previous top layout, whose figures differ from
-these by at most 0.07 points.
+(run 019; run 020, the build of release 1.0, gave the same figures). The
+page Static IR drop of release 1.0 (run 020) gives the worst points, reports
+and drop maps.
 
 =========  ========  ========  =========  =========  =======
 Level      Workload  Power     VDD drop   VSS drop   Limit

@@ -72,7 +72,9 @@ Sizes
 
 The planned size is about 27,800 cells for the partition and about 29,500 for
 the top. These are the standard-cell counts of the synthesis of run 018
-(commit 4225ac0), which both layouts start from. Synthesis keeps the
+(commit 4225ac0), which both layouts start from. The synthesis of run 020,
+the build of release 1.0 (commit a1d4bc8), gave the same count for every
+unit below. Synthesis keeps the
 hierarchy, and ``scripts/unit_cells.py`` counts each unit in its netlist. The
 SRAMs, the register files and the partitions are macros and are not counted.
 Each unit includes the clock gates, clock muxes and synchronizers below it.

@@ -1,12 +1,13 @@
-Static IR drop of run 018
-=========================
+Static IR drop of release 1.0 (run 020)
+=======================================
 
 Every figure on this page comes from the IR check of the sign-off command in
-run 018, the single ``make signoff`` on a clean checkout of commit 4225ac0.
-Both levels were analysed in both workloads at SS and 0.63 V, one static
-analysis a rail, with ideal supplies. The top is fed at its bump sites (405
-VDD and 390 VSS feed points on M9) and the partition over its 24 VDD and 24
-VSS pin straps on M6.
+run 020, the ``make signoff`` on a clean checkout of commit a1d4bc8 whose
+build is release 1.0. Both levels were analysed in both workloads at SS and
+0.63 V, one static analysis a rail, with ideal supplies. The top is fed at
+its bump sites (405 VDD and 390 VSS feed points on M9) and the partition
+over its 24 VDD and 24 VSS pin straps on M6. The partition's layout is that
+of run 014, and its figures equal those of runs 018 and 019.
 
 The functional workload is the bench run ``test=workload`` in mode func, with
 activity counted over the sustained stream (38.0 us). The shift workload is
@@ -27,39 +28,44 @@ Drops are given against 0.63 V. The limits are 0.4% for the partition and
 Level      Workload  Power    Rail  Worst      Worst   Average  Worst point (x, y in um)
                      mW             mV         %       mV
 =========  ========  =======  ====  =========  ======  =======  ==============================================
-mfp_top    func      121.9    VDD   8.91       1.414   1.02     ingress clock delay buffer (5.97, 160.11)
-mfp_top    func      121.9    VSS   9.80       1.556   1.17     ``u_plane0`` (117.64, 77.73)
-mfp_top    shift     33.6     VDD   2.61       0.414   0.35     ingress clock delay buffer (5.97, 156.87)
-mfp_top    shift     33.6     VSS   2.67       0.423   0.40     clock tree dummy load (10.99, 146.34)
+mfp_top    func      121.5    VDD   8.51       1.350   1.00     ``u_plane2`` (280.50, 78.12)
+mfp_top    func      121.5    VSS   9.80       1.556   1.15     ``u_plane0`` (117.64, 77.73)
+mfp_top    shift     33.5     VDD   2.34       0.372   0.34     core-register clock buffer (39.20, 163.35)
+mfp_top    shift     33.5     VSS   2.63       0.417   0.39     ring-node clock root buffer (20.90, 115.02)
 mfp_plane  func      25.2     VDD   1.51       0.239   0.08     clock tree dummy load (36.37, 32.67)
 mfp_plane  func      25.2     VSS   1.06       0.169   0.08     SRAM bank 2 clock buffer (109.49, 43.74)
 mfp_plane  shift     6.5      VDD   0.39       0.062   0.03     clock tree dummy load (36.37, 32.67)
 mfp_plane  shift     6.5      VSS   0.38       0.061   0.03     strip-write entry clock buffer (40.55, 74.52)
 =========  ========  =======  ====  =========  ======  =======  ==============================================
 
-Of the top's 121.9 mW in func, 108.7 mW is drawn by the macros (the four
-partitions and the eight register files), and of its 33.6 mW in shift,
-27.7 mW. The drops of the two levels add. In func they come to 1.65% on VDD
-(0.239% + 1.414%) and 1.72% on VSS (0.169% + 1.556%), against the 2.4% that
+Of the top's 121.5 mW in func, 108.6 mW is drawn by the macros (the four
+partitions and the eight register files), and of its 33.5 mW in shift,
+27.7 mW. The drops of the two levels add. In func they come to 1.59% on VDD
+(0.239% + 1.350%) and 1.73% on VSS (0.169% + 1.556%), against the 2.4% that
 the requirement of 3% at 1.25 times the workload power leaves at the measured
 power.
 
 Where the drop lies
 -------------------
 
-In the top the drop is highest in the west column, where ingress,
-depth-to-weight, broadcast, commit logic and the ring node (about 22,000
-cells at synthesis) stand in a strip 40 um wide. Of the 978 points above 80%
-of the worst VDD drop in func, 976 lie in that column between y = 155 and
-174 um, level with the s_axis pins, and the worst is a clock delay buffer of
-an ingress port register. The other two are the entries of ``u_plane2`` and
-``u_plane1``. The top's voltage file holds each partition as one point, and
-the top's map shows nothing inside a partition's outline. On VSS the worst
-point is the entry of ``u_plane0`` (9.80 mV) and the next is ``u_plane3``
-(9.62 mV), followed by the clock tree in the west column (9.18 mV). The
-register-file column in the east and the middle of each channel come after
-the west column. In shift the pattern is the same at about a quarter of the
-drop.
+The top's voltage file holds each partition as one point, at its entry, and
+the top's map shows nothing inside a partition's outline. In func the worst
+points on both rails are partitions' entries: ``u_plane2`` (8.51 mV) and
+``u_plane1`` (8.44 mV) on VDD, ``u_plane0`` (9.80 mV) and ``u_plane3``
+(9.62 mV) on VSS. Of the top's own cells, the worst on VDD lie in the west
+column, where ingress, depth-to-weight, broadcast, commit logic and the ring
+node (about 22,000 cells at synthesis) stand in a strip 40 um wide: a clock
+buffer of the core registers and depth-to-weight lane 0 at y = 163 um
+(7.69 mV). Of the 37 points above 80% of the worst VDD drop, 25 lie in that
+column between y = 161 and 168 um; the others are ``u_plane2``, ``u_plane1``
+and the store logic of register file 0 in the east column (7.24 mV at
+y = 22 um). On VSS the four partitions' entries come first, then the clocks
+of register file 0 (7.95 mV) and the west column (8.01 mV at y = 163 um).
+
+In shift the partitions draw less than the top's own logic, and the drop
+lies in the west column: 1,923 of the 1,925 points above 80% of the worst
+VDD drop, between y = 96 and 190 um, and 5,784 of the 5,788 on VSS, between
+y = 98 and 163 um, where the ring node's clock root buffer is the worst.
 
 In the partition the drop is small everywhere, and the worst points are
 single clock-tree cells. In func they lie in the pin channels of the south
@@ -71,12 +77,13 @@ point is among the clock gates of the strip-write queue in the logic band.
 
    Static drop of mfp_top in func, VDD and VSS on one scale (0 to 9.80 mV),
    worst point of each rail marked. Grey areas hold no cell of the top. Run
-   018, commit 4225ac0.
+   020, commit a1d4bc8.
 
 .. figure:: ir-mfp_plane.png
 
    Static drop of mfp_plane in func, VDD and VSS on one scale (0 to
-   1.51 mV), worst point of each rail marked. Run 018, commit 4225ac0.
+   1.51 mV), worst point of each rail marked. Run 020, commit a1d4bc8 (the
+   layout of run 014).
 
 The pictures are drawn from the voltage files of the sign-off run by
 ``scripts/ir_drop_map.py`` (1.5 um a pixel for the top, 0.75 um for the
@@ -90,24 +97,24 @@ Reports
 
 mfp_top, func::
 
-    drop/VDD  pass  1.4141 % (at most 2), 8.91 mV at u_ingress_entry[1][86]__DFFE_PP__port_delay_3 (5.967, 160.11)
-    drop/VSS  pass  1.5563 % (at most 2), 9.8 mV at u_plane0 (117.636, 77.733)
+    drop/VDD  pass  1.3502 % (at most 2), 8.51 mV at u_plane2 (280.5, 78.117)
+    drop/VSS  pass  1.5562 % (at most 2), 9.8 mV at u_plane0 (117.636, 77.733)
 
     Net              : VSS
-    Total power      : 1.22e-01 W
-    Average IR drop  : 1.17e-03 V
+    Total power      : 1.21e-01 W
+    Average IR drop  : 1.15e-03 V
     Worstcase IR drop: 9.80e-03 V
     Percentage drop  : 1.56 %
 
 mfp_top, shift::
 
-    drop/VDD  pass  0.41397 % (at most 2), 2.61 mV at u_ingress_entry[1][81]__DFFE_PP__port_delay_3 (5.967, 156.87)
-    drop/VSS  pass  0.42302 % (at most 2), 2.67 mV at clkload144 (10.989, 146.34)
+    drop/VDD  pass  0.37159 % (at most 2), 2.34 mV at clkbuf_4_1_0_core_clk_regs (39.204, 163.35)
+    drop/VSS  pass  0.41698 % (at most 2), 2.63 mV at clkbuf_0_u_ring_node/plane[3].warp_clk (20.898, 115.02)
 
     Net              : VSS
-    Total power      : 3.36e-02 W
-    Average IR drop  : 3.99e-04 V
-    Worstcase IR drop: 2.66e-03 V
+    Total power      : 3.35e-02 W
+    Average IR drop  : 3.94e-04 V
+    Worstcase IR drop: 2.63e-03 V
     Percentage drop  : 0.42 %
 
 mfp_plane, func::

@@ -100,8 +100,6 @@ Open:
 - the passing hand-off views of release 1.0 come from a second build of the
   views on run 020's databases, not from the one `make signoff` run; a full
   `make signoff` of the final commit was not run again.
-- the IR results page (`runs/ir-results.rst`) and its drop maps are of run
-  018; release 1.0's IR figures are those of the table above (run 020).
 
 Runs 016 and 017 closed the scan input's setup into the ring node, setup
 at the video ports, hold at FF in shift and capture and slew at SS (records
