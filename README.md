@@ -21,7 +21,8 @@ The RTL, constraints and flow of release 1.0 are those of a1d4bc8. The
 commits after it change only the view scripts, `signoff/pending`, the
 `make release` target, the documents and the records. RTL freeze is
 declared at commit 3d595fc (see the plan, section RTL freeze). The record is
-`runs/020-clean-checkout-release.rst`.
+`runs/020-clean-checkout-release.rst`, and the commit that completes it
+carries the tag v1.0.
 
 ![mfp_top placement with its four partitions, register files, channels and keep-out, run 019 (run 020's layout is identical)](runs/top-6_final.png)
 
