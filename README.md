@@ -162,7 +162,7 @@ be compared (the partition), and are measured at the port through its wire
 | `constraints/` | SDC of each level, by mode |
 | `flow/` | ORFS configuration and the project's floorplan, grid, scan, repair and ECO hooks |
 | `signoff/` | sign-off configurations and locked limits |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and tools |
 | `tests/cases/` | inputs that the project's own checks must fail on |
 | `runs/` | table of runs, run records, layout pictures |
 
