@@ -50,7 +50,8 @@ TOP_FLOORPLAN_INPUTS := $(addprefix $(MFP_ROOT)/flow/,mfp_top/pins.tcl mfp_top/m
 PLANE_PLACE_INPUTS := $(addprefix $(MFP_ROOT)/flow/,scan_stitch.tcl repair_place.tcl)
 TOP_PLACE_INPUTS := $(addprefix $(MFP_ROOT)/flow/,scan_stitch.tcl repair_place.tcl mfp_top/global_place.tcl)
 PLANE_CTS_INPUTS := $(addprefix $(MFP_ROOT)/flow/,pre_cts.tcl post_cts.tcl)
-TOP_CTS_INPUTS := $(addprefix $(MFP_ROOT)/flow/,pre_cts.tcl post_cts.tcl mfp_top/pre_cts.tcl mfp_top/post_cts.tcl) \
+TOP_CTS_INPUTS := $(addprefix $(MFP_ROOT)/flow/,pre_cts.tcl post_cts.tcl mfp_top/pre_cts.tcl mfp_top/post_cts.tcl \
+  mfp_top/clock_plan.tcl) \
   $(VIEWS)/mfp_plane_slow.insertion
 PLANE_ROUTE_INPUTS :=
 TOP_ROUTE_INPUTS := $(MFP_ROOT)/flow/mfp_top/post_grt.tcl

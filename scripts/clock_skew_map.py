@@ -23,6 +23,10 @@ CORNERS = ("FF", "SS")
 # stage kinds by cell name, first match wins
 KINDS = [
     ("root mux", r"_clock_mux/u_mux$"),
+    ("plan root", r"^clock_plan_root$"),
+    ("plan trunk", r"^clock_plan_[a-z]+_repeater_\d+$"),
+    ("plan tap delay", r"^clock_plan_[a-z]+_delay_\d+$"),
+    ("plan tap", r"^clock_plan_[a-z]+_tap$"),
     ("clock gate", r"u_icg$"),
     ("clone", r"_clone_\d+$"),
     ("leaf delay", r"_leaf_delay_\d+$"),
@@ -92,8 +96,15 @@ def contributions(row):
 
 
 def branch(row, level):
-    """The tree buffer at the given H-tree level that the register hangs under."""
-    for name, *_rest in row["stages"]:
+    """The tree buffer at the given H-tree level that the register hangs under;
+    under a tap of the clock plan, the tap and the buffer two stages above the
+    register."""
+    names = [name for name, *_rest in row["stages"]]
+    for name in names:
+        found = re.match(r"clock_plan_([a-z]+)_tap$", name)
+        if found:
+            return f"{found.group(1)}: {names[-3] if len(names) >= 3 else names[0]}"
+    for name in names:
         found = re.match(r"clkbuf_(\d+)_(\d+)_(\d+)_core_clk_regs", name)
         if found and int(found.group(1)) == level:
             return name
@@ -144,7 +155,7 @@ def summarise(rows, corner, lines):
                      f" {last[kind]:7.1f} ({last_stages[kind]:4.2f}) {last[kind] - first[kind]:10.1f}")
 
     # by branch of the H-tree, at level 3 and the stage under it
-    lines.append("  by tree branch (level-3 buffer): registers, mean, p10, p90, where the registers lie (mean x, y)")
+    lines.append("  by tree branch (level-3 buffer, or tap and the buffer two stages up): registers, mean, p10, p90, where the registers lie (mean x, y)")
     groups = {}
     for row in registers:
         groups.setdefault(branch(row, 3) or "(no level-3 buffer)", []).append(row)

@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set ::mfp_balance_buffer [[ord::get_db] findMaster $::env(MFP_BALANCE_BUFFER)]
 set corner slow
+clock_plan::strip_root_tree
 set input [open $::env(MFP_VIEWS)/mfp_plane_$corner.insertion]
 set insertion [string trim [read $input]]
 close $input
@@ -233,6 +234,8 @@ for {set round 0} {$round < 3} {incr round} {
 # gate or a buffer is left alone, since a delay there would move a subtree
 # that is judged by its own leaves, and so is a leaf of a register that
 # drives a partition pin, whose early launch the boundary's setup uses.
+# Since the clock plan (run 022) the leaves are read on global-route
+# parasitics at FF, after the taps are balanced.
 proc boundary_registers {} {
   set block [ord::get_db_block]
   set found [dict create]
@@ -288,13 +291,23 @@ proc delay_leaf {driver count} {
   $input connect $net
 }
 
+# taps
+# The three taps of the clock plan are balanced against each other on
+# global-route parasitics at FF, where hold is judged, and the leaves
+# within them after that. One BUFx4 in a chain of them adds about 19 ps
+# at FF (release 1.0's routed top, run 021).
+set balance_corner fast
+set balance_step 19.0
+clock_plan::refresh
+clock_plan::balance_taps $balance_corner $balance_step
+
 set boundary [boundary_registers]
-estimate_parasitics -placement
+clock_plan::refresh
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set leaves [dict create]
 set all_times {}
 dict for {pin corners} [dict get $latencies clk] {
-  set time [expr {[dict get $corners $corner] * 1e12}]
+  set time [expr {[dict get $corners $balance_corner] * 1e12}]
   lappend all_times $time
   set inst [sta::sta_to_db_inst [$pin instance]]
   set driver NULL
@@ -335,7 +348,7 @@ foreach leaf [lsort [dict keys $leaves]] {
   }
   set times [dict get $leaves $leaf]
   set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set count [expr {int(($mean - $leaf_mean) / $::env(MFP_BALANCE_STEP_PS))}]
+  set count [expr {int(($mean - $leaf_mean) / $balance_step)}]
   if {!$movable || $count < 1} {
     continue
   }
@@ -346,7 +359,7 @@ foreach leaf [lsort [dict keys $leaves]] {
 }
 utl::info FLW 958 [format "post_cts: %d leaves delayed towards %.1f ps with %d buffers" $delayed_leaves $mean $leaf_buffers]
 
-estimate_parasitics -placement
+clock_plan::refresh
 set registers [mean_clock_arrival clk $corner]
 set target [expr {$registers - $insertion}]
 utl::info FLW 961 "post_cts: top registers at $registers ps, partition insertion $insertion ps, pin target $target ps"
@@ -359,7 +372,7 @@ foreach plane {0 1 2 3} {
   utl::info FLW 962 [format "post_cts: u_plane%d/clk at %.1f ps, %d buffers" $plane $arrival $count]
   delay_clock u_plane${plane}_clock_mux u_plane$plane $count
 }
-estimate_parasitics -placement
+clock_plan::refresh
 
 # ring tree
 # In the scan modes the ring node's flops and the top's other registers both
@@ -422,7 +435,7 @@ proc delay_register {inst count} {
   $clock_pin connect $net
 }
 
-estimate_parasitics -placement
+clock_plan::refresh
 sta::worst_slack_cmd max
 # registers reached from the video ports through logic alone
 proc port_registers {port_names direction} {
@@ -502,7 +515,15 @@ foreach cell [lsort [dict keys $port_cells]] {
   }
 }
 utl::info FLW 967 "post_cts: $delayed of $port_registers port registers delayed towards $registers ps"
-estimate_parasitics -placement
+# scan chains in clock order, once the tree is final
+clock_plan::refresh
+clock_plan::order_chains $balance_corner
 global_connect
 
+# Hold is repaired after global routing, on its parasitics, once the tree
+# is balanced on them; here only setup is.
+rename repair_timing_helper orfs_repair_timing_helper
+proc repair_timing_helper {args} {
+  orfs_repair_timing_helper -setup {*}$args
+}
 source [file join [file dirname [info script]] .. post_cts.tcl]
