@@ -77,13 +77,14 @@ from = ["u_config_sync.acknowledge"]
 to = ["u_ring_node.u_acknowledge_sync.stage1"]
 reason = "commit acknowledge, four-phase handshake from clk to ring_clk"
 
-# Top chain 4 ends on a ring node flop, and its scan output counts from
-# clk. Chain 5 starts and ends in the ring node, so outside the scan modes
-# both its scan ports count from ring_clk (constraints, scan ports) and its
-# output is no crossing. Outside the scan modes nothing samples scan_out.
+# Since the top's chains are stitched in clock order (flow/mfp_top/
+# clock_plan.tcl), chains 4 and 5 start in the ring node, so outside the
+# scan modes their scan ports count from ring_clk (constraints, scan
+# ports), and each ends on a configuration-copy flop on clk. Outside the
+# scan modes nothing samples scan_out.
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.plane*"]
+from = ["u_config_sync.*"]
 to = ["scan_out"]
 modes = ["func", "bist"]
 reason = "scan outputs, read by the tester only in the scan modes"
