@@ -241,20 +241,40 @@ registers, so buffers after the ring mux then delay it to the mean arrival of
 the other registers on shift_clk0. ring_clk is asynchronous to clk, so the
 functional modes are not affected.
 
-A tree net whose loads see more than 150 ps of slew at the slow corner, at
-placement estimates, gets a clone of its driver, fed from the same net and
-placed among half of its loads. A clone adds no stage to the branch, where a
-repeater would.
+The tree of the top's registers follows a clock plan
+(``flow/mfp_top/clock_plan.tcl``). Two thirds of the registers stand in the
+west column and most of the rest in the east, beside the register files,
+about 380 um apart, with the core clock mux between them in the centre
+channel. Before the tree builder runs, the mux drives a root buffer where the
+centre channels cross; from it a trunk of BUFx24 repeaters, one every 45 um,
+runs along the horizontal channel to a tap at the median place of each
+column's registers, and a third trunk runs down the vertical channel to a
+tap among the few registers in the channels. The plan finds the channels
+from the partitions' outlines and the regions from the registers' places.
+The tree builder then builds one local tree under each tap; the tree it
+also builds on the root net comes off again, so that each trunk starts at
+the root. The register files' clock pins hang one level above the leaves of
+their own region's tree.
 
-After the clones, each leaf buffer of clk whose registers the clock reaches
-more than 25 ps (one BUFx4) ahead of the register mean, at placement
-estimates, gets a chain of buffers in front of it. Leaves that clock a
-register driving a partition pin keep their early launch, which the
-boundary's setup uses, and leaves with a clock gate or a buffer among their
-loads are left to their own subtrees. The branches behind the clones
-arrive late and are not moved, so the tree still spreads about 150 ps at FF
-when routed (run 019), and that skew is what most of the top's hold buffers
-serve.
+The taps are then balanced against each other on global-route parasitics at
+FF, where hold is judged: a tap whose registers arrive at least one BUFx4
+(about 19 ps) before the latest region's gets delay buffers in front of it.
+The leaves are balanced after that in the same way, and the partition pins,
+the ring tree and the port registers are set on global-route parasitics
+too. A tree net whose loads see more than 150 ps of slew at the slow corner,
+at placement estimates, still gets a clone of its driver, placed among half
+of its loads. Hold is repaired only after global routing, on its
+parasitics. At global route the plan spread clk over the top's registers by
+12.4 ps at FF from the 10th to the 90th percentile (run 022), where the
+single tree before it spread 54.2 ps routed (run 021).
+
+The top's six scan chains are stitched by placement before the tree exists
+and then stitched again in clock order once the tree is final: each chain
+keeps its flip-flops, and so its length, and takes them leaf by leaf, from
+the leaf with the latest shift-clock arrival to the earliest. Each hop then
+stays on one leaf or runs towards an earlier clock. A probe clock on the
+shift inputs of the core and ring clock muxes gives the order, as shift mode
+clocks both.
 
 The flow's constraints time the functional clocks only, with the test
 controls free. Hold between the ring tree and the tree of the top's other
