@@ -151,6 +151,31 @@ clocks hang one level above the leaves.
 Sign-off again
 --------------
 
-The two top sign-off runs on this build at 6cd9ebc started at 23:44; at
-the commit that adds this record they had not ended, and their verdicts,
-the clock power and the IR figures are added when they do.
+The two top sign-off runs on this build, in the clone checked out at
+6cd9ebc with ``--record``, 23:44 to 00:23::
+
+    SIGNOFF PASS mfp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS mfp_top-shift: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The crossings check passed 13 of 13 items in both. ``runs/signoff.csv``
+took the top's new figures (cell area 4,707 um2, setup +24.5 ps, hold +5.3
+ps, power 120.6 and 33.3 mW, wire length 307,121 um); the partition's rows
+are release 1.0's, which its identical layout gives again.
+
+==============================  =============  ==============
+Figure                          release 1.0    this run
+==============================  =============  ==============
+clock_power_mw, func            4.67           4.08
+clock_power_mw, shift           1.63           1.50
+IR drop func, VDD / VSS         1.35 / 1.56%   1.35 / 1.56%
+IR drop shift, VDD / VSS        0.37 / 0.42%   0.36 / 0.45%
+setup at SS, func and bist      +32.5 ps       +24.5 ps
+setup at SS, shift and capture  +466.9 ps      +468.1 ps
+hold at FF, func and bist       +1.5 ps        +5.3 ps
+hold at FF, shift and capture   +8.0 ps        +5.3 ps
+hold at SS, every mode          +7.7 ps        +22.6 ps
+==============================  =============  ==============
+
+The release bars (``make release``) on this build: the partition's two runs
+gave SIGNOFF PASS (29 passed each) at 21:12 to 21:40, beside the top's
+layout; the top's two runs are reported below when they end.

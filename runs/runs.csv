@@ -54,3 +54,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 019,mfp_top,6_final,32.5,,1.5,0,0,4951,,rebuilt from synthesis (inputs of 9a00877): one port reference flat and in sign-off; port registers walked by name; 16 early leaves delayed (50 buffers); sign-off PASS in both variants (29 passed); 4437 hold buffers (6.63%); flat timing 54 of 54; second build from the same placement identical at the tree and after routing
 020,mfp_plane,eco,24.4,,7.2,0,0,4449.1,53.6,make signoff from a clean checkout at a1d4bc8; database identical to runs 014 and 019; sign-off PASS in both variants (28 passed); --release PASS in both variants (29 passed)
 020,mfp_top,6_final,32.5,,1.5,0,0,4951,,make signoff from a clean checkout at a1d4bc8; databases identical to run 019's at the tree and after routing and the ECO; sign-off PASS in both variants (29 passed); flat timing 54 of 54; views 49 of 51 at a1d4bc8 and 51 of 51 with the scripts of 7d78e45; --release PASS in both variants (30 passed)
+021,mfp_top,analysis,,,,,,,,clk arrival at every top register of run 020 by tree stage (scripts/clock_skew_map.sh): spread p10 to p90 54.2 ps at FF and 54.5 ps at SS; wire repeaters after balancing add 81 ps to the late tenth; estimates misrank long-wire branches by up to 47 ps
+022,mfp_top,5_1_grt,,,,0,,,,"clock plan trials from run 019's placement: A (tree builder options) and B (plan with the builder's tree on the root net) stopped; B2 (d03b853): spread 12.4 ps at FF at global route, 940 hold buffers (4,181 in release 1.0); probe setup -21.9 ps at SS (-12.5 in 1.0)"
+023,mfp_plane,eco,24.4,,7.2,0,0,4449.1,53.6,make signoff from a clean checkout at d03b853; database identical to run 020's; sign-off PASS in both variants (28 passed); --release PASS in both variants (29 passed)
+023,mfp_top,6_final,24.5,,5.3,0,0,4707,,"make signoff from a clean checkout at d03b853 with the clock plan: crossings failed on two scan outputs, mended in 6cd9ebc, sign-off then PASS in both variants (29 passed); 1,198 hold buffers (1.89%); spread 12.3 ps at FF; flat timing 54 of 54; clock power 4.08 mW"

@@ -41,35 +41,35 @@ mfp_top,bench_shift_end_ns,21393
 mfp_top,bench_shift_start_ns,8593
 mfp_top,bench_stream_end_ns,39986
 mfp_top,bench_stream_start_ns,1988
-mfp_top,cell_area_um2,4950.84
+mfp_top,cell_area_um2,4707.01
 mfp_top,core_area_um2,138059
 mfp_top,die_area_um2,141374
 mfp_top,excepted_endpoints,3360
 mfp_top,exceptions,13
-mfp_top,hold_slack_ns,0.00149
+mfp_top,hold_slack_ns,0.005344
 mfp_top,max_delays_ns,1
 mfp_top,period_ns,1
-mfp_top,power_mw,121.466
-mfp_top,setup_slack_ns,0.032453
+mfp_top,power_mw,120.6
+mfp_top,setup_slack_ns,0.024543
 mfp_top,synth_cells,29535
 mfp_top,timed_endpoints,42782
-mfp_top,wire_length_um,302639
+mfp_top,wire_length_um,307121
 mfp_top-shift,bench_band_fill_cycles,1762
 mfp_top-shift,bench_band_row_cycles,96
 mfp_top-shift,bench_shift_end_ns,21393
 mfp_top-shift,bench_shift_start_ns,8593
 mfp_top-shift,bench_stream_end_ns,39986
 mfp_top-shift,bench_stream_start_ns,1988
-mfp_top-shift,cell_area_um2,4950.84
+mfp_top-shift,cell_area_um2,4707.01
 mfp_top-shift,core_area_um2,138059
 mfp_top-shift,die_area_um2,141374
 mfp_top-shift,excepted_endpoints,3360
 mfp_top-shift,exceptions,13
-mfp_top-shift,hold_slack_ns,0.00149
+mfp_top-shift,hold_slack_ns,0.005344
 mfp_top-shift,max_delays_ns,1
 mfp_top-shift,period_ns,1
-mfp_top-shift,power_mw,33.5021
-mfp_top-shift,setup_slack_ns,0.032453
+mfp_top-shift,power_mw,33.2531
+mfp_top-shift,setup_slack_ns,0.024543
 mfp_top-shift,synth_cells,29535
 mfp_top-shift,timed_endpoints,42782
-mfp_top-shift,wire_length_um,302639
+mfp_top-shift,wire_length_um,307121

@@ -8,51 +8,59 @@ filters bilinearly and sends the four images out on one time-multiplexed
 AXI4-Stream. It is one top level, `mfp_top`, holding four copies of one
 hardened partition, `mfp_plane`, with 40 SRAM macros in all.
 
-**Release 1.0** is the build of run 020: one `make signoff` on a fresh
-clone of commit a1d4bc8 into an empty build folder, then the sign-off
-command's release bars on that build (`make release`). Both levels give
-**SIGNOFF PASS** from the machine's `signoff` command, in both variants
-(functional and shift workloads) and all four modes, with the outline goals
-met, also under `--release` with the record check. Every own check passes on
-that build. The hand-off views' check passes (51 of 51) on the views built
-on run 020's databases with the view scripts of commit 7d78e45; the views
-built inside that `make signoff`, at a1d4bc8, failed 2 of 51 (see Status).
-The RTL, constraints and flow of release 1.0 are those of a1d4bc8. The
-commits after it change only the view scripts, `signoff/pending`, the
-`make release` target, the documents and the records. RTL freeze is
-declared at commit 3d595fc (see the plan, section RTL freeze). The record is
-`runs/020-clean-checkout-release.rst`, and the commit that completes it
-carries the tag v1.0.
+**Release 1.1 candidate** is the build of run 023, which changes the top's
+clock distribution and the order of its scan chains (the clock plan, runs
+021 to 023) and no RTL, bench or mission target; the partition keeps
+release 1.0's layout byte for byte. One `make signoff` on a fresh clone of
+commit d03b853 into an empty build folder passed 23 of its 25 steps: the
+top's sign-off failed its crossings check in both variants on two scan
+outputs that the new chain order moved. Commit 6cd9ebc mends that in the
+sign-off configuration, and the top's two sign-off runs, repeated on the same
+build at that commit, give **SIGNOFF PASS** in both variants (29 passed).
+The release bars (`make release`) ran on that build too (see the record).
+It is a candidate, not release 1.1: one clean-checkout `make signoff` of
+the closing commit that passes every step in one pass has not been run, and
+no tag is set. The record is `runs/023-clean-checkout-clock-plan.rst`.
 
-![mfp_top placement with its four partitions, register files, channels and keep-out, run 019 (run 020's layout is identical)](runs/top-6_final.png)
+**Release 1.0** is the build of run 020 (record
+`runs/020-clean-checkout-release.rst`, tag v1.0): RTL, constraints and flow
+of a1d4bc8, views of 7d78e45. It stays buildable from its tag:
+`git checkout v1.0` in a fresh clone, then `make signoff` and
+`make release` as below. RTL freeze is declared at commit 3d595fc (see the
+plan, section RTL freeze).
+
+![mfp_top placement with its four partitions, register files, channels and keep-out, run 019 (release 1.0)](runs/top-6_final.png)
+
+![clk arrival at each top register at FF against the median, blue 60 ps early to red 60 ps late, run 023 (the clock plan)](runs/skew-023-FF.png)
 
 ## Targets and results
 
 Figures are from the runs named; `runs/runs.csv` is the table of runs,
 `runs/*.rst` the records and `runs/signoff.csv` the figures that the sign-off
-command recorded (renewed in run 019, rewritten unchanged in run 020).
+command recorded (renewed in run 019, rewritten unchanged in run 020, the
+top's rows renewed in run 023).
 
 | Target | Required | Measured | From |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +24.4 ps (SS), hold +7.2 ps (FF) | run 020 (layout of run 014) |
-| core clock, top | 1.0 GHz | sign-off setup slack +32.5 ps (SS), hold +1.5 ps (FF, func and bist), +8.0 ps (FF, shift and capture) | run 020 |
-| flat timing, top with partitions | the budgets in one flat netlist, R18's 50 ps at the boundaries | 54 of 54 pass in every mode at SS and FF; hold at FF +1.6 ps (s_axis_tdata[11]); boundary setup +154.3 ps at SS | run 020 |
-| band row, four planes | at most 96 cycles | 96.00 | bench, test=workload, run 020 |
-| band fill, every band start | at most 10,000 cycles | 1,762 (the first band of the second frame) | bench, test=workload, run 020 |
+| core clock, top | 1.0 GHz | sign-off setup slack +24.5 ps (SS), hold +5.3 ps (FF, every mode) | run 023 |
+| flat timing, top with partitions | the budgets in one flat netlist, R18's 50 ps at the boundaries | 54 of 54 pass in every mode at SS and FF; hold at FF +5.3 ps; boundary setup +155.9 ps at SS | run 023 |
+| band row, four planes | at most 96 cycles | 96.00 | bench, test=workload, runs 020 and 023 |
+| band fill, every band start | at most 10,000 cycles | 1,762 (the first band of the second frame) | bench, test=workload, runs 020 and 023 |
 | cells, partition | about 27,800 (plan, Sizes) | 27,758 at synthesis | run 020 |
-| cells, top | about 29,500 (plan, Sizes) | 29,535 at synthesis, 4,437 hold buffers in the final layout (within the size limit) | run 020 |
-| outline | partition 20,220 um2, top 141,380 um2 | 20,219.8 and 141,373.5 um2 | run 020 |
-| macros placed | 40 | 32 SRAMs and 8 register files | run 020 |
+| cells, top | about 29,500 (plan, Sizes) | 29,535 at synthesis, 1,198 hold buffers in the final layout (within the size limit) | run 023 |
+| outline | partition 20,220 um2, top 141,380 um2 | 20,219.8 and 141,373.5 um2 | run 023 |
+| macros placed | 40 | 32 SRAMs and 8 register files | run 023 |
 | partition utilization | 54% | 53.6% in the final layout | run 014 layout, signed off in 020 |
-| top channels | at most 12 um | within 12 um (floorplan check on the final top, 374,445 checks) | run 020 |
-| SLVT cells | at most 32% | 15.39% (partition), 0% (top) | run 020 |
-| hold buffers | under 8% of cell area | 5.18% (partition), 6.63% (top, 4,437 buffers) | run 020 |
-| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 020 |
-| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1204.6 to 1268.3 ps (SS), 1231.6 to 1258.2 ps (FF), routed top | run 020 |
-| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW; top 1.35% (VDD) and 1.56% (VSS) at 121.5 mW | run 020 |
-| static IR drop, shift | as functional | partition 0.062% at 6.5 mW; top 0.37% (VDD) and 0.42% (VSS) at 33.5 mW | run 020 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed), both variants, goals included; release bars (`--release`): SIGNOFF PASS in all four runs (29 and 30 passed, record check included) | run 020 |
-| repeatable layout | the same inputs give the same layout | the clean-checkout build gave both levels byte-identical to run 019's working build, the top's ECO stage included (tree database, routed and final DEF and netlist) | runs 019 and 020 |
+| top channels | at most 12 um | within 12 um (floorplan check on the final top, 372,057 checks) | run 023 |
+| SLVT cells | at most 32% | 15.39% (partition), 0% (top) | runs 020 and 023 |
+| hold buffers | under 8% of cell area | 5.18% (partition), 1.89% (top, 1,198 buffers; 6.63% and 4,437 in release 1.0) | runs 020 and 023 |
+| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 023 |
+| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1163.9 to 1282.6 ps (SS), 1207.2 to 1268.3 ps (FF), routed top | run 023 |
+| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW; top 1.35% (VDD) and 1.56% (VSS) at 120.6 mW | runs 020 and 023 |
+| static IR drop, shift | as functional | partition 0.062% at 6.5 mW; top 0.36% (VDD) and 0.45% (VSS) at 33.3 mW | runs 020 and 023 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 passed) in both variants; top SIGNOFF PASS (29 passed) in both variants at 6cd9ebc on run 023's build, after a first pass at d03b853 failed crossings; release bars: see run 023's record | run 023 |
+| repeatable layout | the same inputs give the same layout | the partition came out byte-identical to release 1.0's in run 023; the clock-plan top came out the same at the tree stage in trial B2 and in run 023 (the same tap, leaf and chain figures), but `make repeat-top` was not run on it | runs 020 and 023 |
 
 ## Status
 
@@ -67,7 +75,8 @@ utilization, SLVT, outline and hold-buffer targets on the final layouts,
 flat timing in every mode at SS and FF with one port reference, layouts
 that repeat exactly (ECO stage included), the hand-off views (`make views`)
 and the integration notes (`doc/integration.rst`), one clean-checkout
-`make signoff` (run 020) and release 1.0.
+`make signoff` (run 020), release 1.0, and the top's clock plan (runs 021
+to 023).
 
 Run 019 (record `runs/019-reference-repeatability-hold.rst`) made three
 changes to the top. The constraints now count the port budgets from the
@@ -91,16 +100,46 @@ arcs from `flow/handoff/generated_clock_arcs.tcl`, related to test_clk
 databases with those scripts pass all 51 checks. Both levels came out
 byte-identical to run 019's, the top's ECO stage included.
 
+Runs 021 to 023 (records `runs/021-top-clock-skew-cause.rst`,
+`runs/022-top-clock-plan-trials.rst` and
+`runs/023-clean-checkout-clock-plan.rst`) rebuilt the top's clock
+distribution at its cause. Run 021 mapped the clk arrival at every top
+register of release 1.0 by tree stage (`scripts/clock_skew_map.sh`): one
+H-tree over the whole core, whose branch points fell on the partitions,
+with long wires repeated after balancing and clones after that, spread the
+registers by 54.2 ps at FF (10th to 90th percentile), and the placement
+estimates that the flow balanced on misranked its long-wire branches by up
+to 47 ps. The clock plan (`flow/mfp_top/clock_plan.tcl`, the plan's section
+Clocks and modes) runs repeated trunks through the channels to a tap in each
+register column, has the tree builder build a local tree under each tap,
+balances taps and leaves on global-route parasitics, repairs hold only after
+global routing and stitches the top's chains again in clock order. Routed,
+the spread is 12.3 ps at FF, and the top's hold buffers fell from 4,437
+(6.63%) to 1,198 (1.89%), with hold at FF +5.3 ps in every mode in sign-off
+and in flat timing, setup +24.5 ps at SS, power 120.6 mW and clock power
+4.08 mW in func (release 1.0: 121.5 and 4.67 mW), 1.50 mW in shift (1.63).
+
 Open:
 
-- hold at FF in func on the video inputs is thin: +1.5 ps in sign-off
-  (s_axis_tdata[11]) and +1.6 ps flat, with 14 endpoints under 5 ps.
-- the top's hold buffers (6.63%) are mostly tree-branch skew; moving the
-  clock-driver clones' inputs, or judging the tree at global route, was not
-  tried.
-- the passing hand-off views of release 1.0 come from a second build of the
-  views on run 020's databases, not from the one `make signoff` run; a full
-  `make signoff` of the final commit was not run again.
+- release 1.1 needs one clean-checkout `make signoff` of the closing commit
+  that passes every step in one pass; run 023's pass was of d03b853, whose
+  crossings entry for the scan outputs 6cd9ebc mended, and only the top's
+  two sign-off runs were repeated after that.
+- `make repeat-top` was not run on the clock-plan top.
+- the setup and hold goals of the clock-plan job are met by small margins:
+  setup +24.5 ps at SS against +24.4, hold +5.3 ps at FF against +5. The
+  partition pins were set on global-route parasitics that read the top's
+  registers 90 ps later at SS than routed, so the partitions' clocks arrive
+  30 to 45 ps after the top's register median at SS and 20 to 30 ps at FF.
+- at SS the configuration copy's registers behind their RVT ICGx1 clock
+  gates arrive 20 to 35 ps after the rest (the spread is 37.8 ps at SS).
+- the largest hold-buffer group left is the video inputs (482 buffers),
+  whose budgets count from a reference register that stands 25 ps before
+  the register median at FF, since it is chosen nearest the mean at SS and
+  FF at once.
+- in the flow's own mode, which times scan ports at the clock edge at 1 GHz,
+  scan_out[5] misses setup after the new chain order; sign-off does not
+  time that path so.
 
 Runs 016 and 017 closed the scan input's setup into the ring node, setup
 at the video ports, hold at FF in shift and capture and slew at SS (records
@@ -138,9 +177,10 @@ func and bist the scan inputs are false paths because scan_en is held low;
 the evidence is the bench, which drives every scan input with random values
 in those modes (outside the two power workloads) and passes on the final
 netlists in the gate-level check, and its bad input `scan_input_leak`, not a
-formal proof. The top's tree is judged at placement estimates, with clock
-wires at M5's resistance, where its early branches read only 70 to 105 ps
-ahead at SS; routed, its leaves spread about 150 ps at FF. The buffer ECO
+formal proof. The top's clock plan balances its taps and leaves on
+global-route parasitics, which read its latency about 50 ps later at FF and
+90 ps later at SS than routed; the spread they judge agreed with the routed
+one at FF (12.4 against 12.3 ps). The buffer ECO
 stage has been built twice, in runs 019 and 020 (identical), not by
 `make repeat-top`, which stops at routing. The hand-off views' check does
 not read the GDS, the SPEF, the chain file or the bump list beyond their
@@ -189,6 +229,7 @@ built-in `read_slang`, Verilator, OpenROAD with OpenROAD-flow-scripts
 | `make ci` | the landing checks (this is the test command) |
 | `make signoff` | both levels to GDS with their ECOs, `signoff run` in both variants, the project's own checks and the hand-off views with their check, with the partition's sign-off beside the top's layout (about 4 h 15 min on 15 CPUs; the layouts run on `MAIN_CPUS` at `NUM_CORES` threads, the work beside them on `SIDE_CPUS`); the log of each step is in `build/signoff-all/`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | `signoff run --release` on both levels and both variants from this build's layouts, after `make signoff` (folders under `build/pd/release`) |
+| `scripts/clock_skew_map.sh [ODB [SPEF\|placement\|global_route]]` | the clk arrival at every top register by tree stage at FF and SS, its summary and a picture of the skew by place (default: the final top with its SPEF, into `build/skew_map`) |
 | `scripts/compare_model_arcs.sh` | after `make views`: the partition's shift-mode port arcs computed as the top's shift-mode models get them, against the timer's own model writer (a report, no verdict) |
 | `make -f flow/flow.mk plane-eco` | partition to its final routed database, ECO and GDS |
 | `make -f flow/flow.mk plane-signoff` | full sign-off run of the partition (`plane-signoff-shift` for the shift variant) |
