@@ -176,6 +176,15 @@ hold at FF, shift and capture   +8.0 ps        +5.3 ps
 hold at SS, every mode          +7.7 ps        +22.6 ps
 ==============================  =============  ==============
 
-The release bars (``make release``) on this build: the partition's two runs
-gave SIGNOFF PASS (29 passed each) at 21:12 to 21:40, beside the top's
-layout; the top's two runs are reported below when they end.
+The release bars on this build, by ``scripts/release.sh`` (``make
+release``) in the same clone, the partition's pair with
+``RELEASE_LEVELS=mfp_plane`` from 21:12 to 21:41 beside the top's layout,
+the top's pair at 6cd9ebc from 00:24 to 01:00::
+
+    SIGNOFF PASS mfp_plane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mfp_plane-shift: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mfp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mfp_top-shift: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's release pair ran at d03b853, before 6cd9ebc, which changes
+only the top's sign-off configuration.

@@ -17,7 +17,8 @@ top's sign-off failed its crossings check in both variants on two scan
 outputs that the new chain order moved. Commit 6cd9ebc mends that in the
 sign-off configuration, and the top's two sign-off runs, repeated on the same
 build at that commit, give **SIGNOFF PASS** in both variants (29 passed).
-The release bars (`make release`) ran on that build too (see the record).
+The release bars (`make release`) on that build give SIGNOFF PASS in all
+four runs (partition 29 passed, top 30 passed, record check included).
 It is a candidate, not release 1.1: one clean-checkout `make signoff` of
 the closing commit that passes every step in one pass has not been run, and
 no tag is set. The record is `runs/023-clean-checkout-clock-plan.rst`.
@@ -59,7 +60,7 @@ top's rows renewed in run 023).
 | shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1163.9 to 1282.6 ps (SS), 1207.2 to 1268.3 ps (FF), routed top | run 023 |
 | static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW; top 1.35% (VDD) and 1.56% (VSS) at 120.6 mW | runs 020 and 023 |
 | static IR drop, shift | as functional | partition 0.062% at 6.5 mW; top 0.36% (VDD) and 0.45% (VSS) at 33.3 mW | runs 020 and 023 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 passed) in both variants; top SIGNOFF PASS (29 passed) in both variants at 6cd9ebc on run 023's build, after a first pass at d03b853 failed crossings; release bars: see run 023's record | run 023 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 passed) in both variants; top SIGNOFF PASS (29 passed) in both variants at 6cd9ebc on run 023's build, after a first pass at d03b853 failed crossings; release bars (`--release`): SIGNOFF PASS in all four runs (29 and 30 passed) | run 023 |
 | repeatable layout | the same inputs give the same layout | the partition came out byte-identical to release 1.0's in run 023; the clock-plan top came out the same at the tree stage in trial B2 and in run 023 (the same tap, leaf and chain figures), but `make repeat-top` was not run on it | runs 020 and 023 |
 
 ## Status
