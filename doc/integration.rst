@@ -8,11 +8,11 @@ a west column and the channels. It runs at 1.0 GHz and is signed off at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold. The behaviour at the
 ports is defined in the interface specification, and the floorplan, clocks
 and budgets are derived in the design plan. Measured figures on this page
-come from run 019, the top's layout from the inputs of commit 9a00877 with
-the partition of run 014, unless another run is named. Release 1.0 is the
-build of run 020, a clean-checkout pass of commit a1d4bc8 whose layouts of
-both levels are byte-identical to run 019's and whose sign-off figures are
-the same.
+come from run 024, the build of release 1.1 (a clean-checkout pass of
+commit f2ee7c7, with the partition's layout of run 014), unless another run
+is named. Release 1.1 changes the top's clock distribution and scan chain
+order from release 1.0 (run 020, commit a1d4bc8) and nothing at its ports
+or in the partition.
 
 Outline and keep-out
 --------------------
@@ -110,16 +110,15 @@ Inside each partition the grid has M1 and M2 rails, M5 straps every 2.16 um
 and M6 straps every 5.4 um. The SRAMs' M4 supply pins connect to the M5
 straps that run over them.
 
-The static drop at the workload power is within its share at both levels
-(run 019; run 020, the build of release 1.0, gave the same figures). The
-page Static IR drop of release 1.0 (run 020) gives the worst points, reports
-and drop maps.
+The static drop at the workload power is within its share at both levels.
+The page Static IR drop of release 1.0 (run 020) gives the worst points,
+reports and drop maps, with the same grid and, in func, the same top drop.
 
 =========  ========  ========  =========  =========  =======
 Level      Workload  Power     VDD drop   VSS drop   Limit
 =========  ========  ========  =========  =========  =======
-mfp_top    func      121.5 mW  1.350%     1.556%     2.0%
-mfp_top    shift     33.5 mW   0.372%     0.417%     2.0%
+mfp_top    func      120.6 mW  1.349%     1.556%     2.0%
+mfp_top    shift     33.3 mW   0.359%     0.449%     2.0%
 mfp_plane  func      25.2 mW   0.239%     0.169%     0.4%
 mfp_plane  shift     6.5 mW    0.062%     0.061%     0.4%
 =========  ========  ========  =========  =========  =======
@@ -147,18 +146,18 @@ The uncertainties are those of the block's constraints and must cover the
 chip's jitter. In the test modes a two-bit Johnson counter on test_clk makes
 four shift clocks of 200 MHz, shift_clk0 to shift_clk3, 1.25 ns apart. The
 partitions' clock pins are delayed so that the clock reaches their registers
-at the mean arrival of the top's own registers. The sign-off clock check of
-run 019 read these mean arrivals at the top's registers:
+at the mean arrival of the top's own registers. The sign-off clock check
+read these mean arrivals at the top's registers:
 
 ==========  =========  =========  =========
 Clock       SS         TT         FF
 ==========  =========  =========  =========
-clk         543 ps     422 ps     354 ps
-ring_clk    367 ps     269 ps     214 ps
-shift_clk0  680 ps     513 ps     419 ps
+clk         564 ps     425 ps     348 ps
+ring_clk    368 ps     270 ps     215 ps
+shift_clk0  695 ps     514 ps     414 ps
 ==========  =========  =========  =========
 
-The port registers stay within 50 ps of the clk mean (31.9 ps at most, at FF).
+The port registers stay within 50 ps of the clk mean (40.6 ps at most, at SS).
 
 Port budgets
 ------------
@@ -217,8 +216,8 @@ constraints leave the partitions' registers out of the mean there too. Run
 018's flat timing still counted them, which moved the mean 11 ps later at FF
 and read hold -5.5 ps on s_axis_tdata[43]. With the top's own registers the
 same database reads +5.9 ps on that path in flat timing, against +5.8 ps in
-sign-off. On run 019 the worst hold at FF is +1.6 ps flat and +1.5 ps in
-sign-off, on s_axis_tdata[11].
+sign-off. On run 024 the worst hold at FF at the top is +5.3 ps, flat and in
+sign-off, on a scan hop between configuration-copy registers.
 
 Resets
 ------
@@ -287,9 +286,9 @@ give every chain's ports, length, output inversion and cells in order.
 
 The shift clocks are staggered by 1.25 ns so that the four partitions do not
 switch together. The requirement is 1.25 ns +/- 150 ps between the
-flip-flops of partitions p and p + 1, at SS and FF. On the routed top of run
-019 the stagger measured 1204.6 to 1268.3 ps at SS and 1231.6 to 1258.2 ps
-at FF. The shift power was 33.5 mW over the shift workload at 200 MHz.
+flip-flops of partitions p and p + 1, at SS and FF. On the routed top the
+stagger measured 1163.9 to 1286.0 ps at SS and 1207.2 to 1268.3 ps at FF.
+The shift power was 33.3 mW over the shift workload at 200 MHz.
 
 In capture (test_mode high, scan_en low) the functional logic runs on the
 shift clocks. The top and the ring node run on shift_clk0, so the ports that
@@ -299,8 +298,8 @@ macros keep their contents, and m_axis_tdata and m_axis_tuser, which pass
 through the register files, are undefined in capture. The paths from the top
 to partition 1 and from partition 3 back to the top have a 1.25 ns window,
 less 150 ps of uncertainty and 150 ps of stagger tolerance. Boundary paths
-keep at least 50 ps of functional setup slack for this, and run 019's flat
-timing measured +154.3 ps at SS in func.
+keep at least 50 ps of functional setup slack for this, and flat timing
+measured +155.9 ps at SS in func.
 
 Memory BIST
 -----------
@@ -373,7 +372,7 @@ The following rest on estimates rather than measurement:
 * The macro power is that of the specification, 1.8 mW for each SRAM and
   1.0 mW for each register file in func and 0.2 mW for every macro in shift,
   and the macros' Liberty power is left out. In func this is about 66 mW of
-  the top's 121.9 mW, and the power and IR drop above depend on it.
+  the top's 120.6 mW, and the power and IR drop above depend on it.
 * Activity comes from simulation without cell delays, which leaves glitch
   power out.
 * All four partitions draw the power of ``u_plane1``, a middle plane, which

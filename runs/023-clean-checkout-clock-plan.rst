@@ -68,9 +68,13 @@ hold at FF, flat timing (worst)         +1.6 ps        +5.3 ps         >= +5 ps
 setup at SS, top sign-off               +32.5 ps       +24.5 ps        >= +24.4
 top power, func at SS                   121.5 mW       120.6 mW        <= 121.5
 top power, shift at SS                  33.5 mW        33.3 mW
-shift stagger at SS                     1204.6-1268.3  1163.9-1282.6   1.1-1.4 ns
+shift stagger at SS                     1204.6-1268.3  1163.9-1286.0   1.1-1.4 ns
 shift stagger at FF                     1231.6-1258.2  1207.2-1268.3   1.1-1.4 ns
 ======================================  =============  ==============  ==========
+
+The stagger at SS was first entered here as 1163.9 to 1282.6 ps; the
+check's log gives 1286.0 ps from partition 0 to partition 1, as run 024
+read again, and the table now shows that.
 
 The sign-off figures (hold, setup, power) are those of the failing pass,
 whose layout the second sign-off runs read again; the clock power and the

@@ -58,3 +58,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 022,mfp_top,5_1_grt,,,,0,,,,"clock plan trials from run 019's placement: A (tree builder options) and B (plan with the builder's tree on the root net) stopped; B2 (d03b853): spread 12.4 ps at FF at global route, 940 hold buffers (4,181 in release 1.0); probe setup -21.9 ps at SS (-12.5 in 1.0)"
 023,mfp_plane,eco,24.4,,7.2,0,0,4449.1,53.6,make signoff from a clean checkout at d03b853; database identical to run 020's; sign-off PASS in both variants (28 passed); --release PASS in both variants (29 passed)
 023,mfp_top,6_final,24.5,,5.3,0,0,4707,,"make signoff from a clean checkout at d03b853 with the clock plan: crossings failed on two scan outputs, mended in 6cd9ebc, sign-off then PASS in both variants (29 passed); 1,198 hold buffers (1.89%); spread 12.3 ps at FF; flat timing 54 of 54; clock power 4.08 mW"
+024,mfp_plane,eco,24.4,,7.2,0,0,4449.1,53.6,make signoff from a clean checkout at f2ee7c7 (release 1.1); database identical to runs 020 and 023; sign-off PASS in both variants (28 passed); --release PASS in both variants (29 passed)
+024,mfp_top,6_final,24.5,,5.3,0,0,4707,,"make signoff from a clean checkout at f2ee7c7 (release 1.1): 25 of 25 steps in one pass; databases identical to run 023's, ECO stage included; sign-off PASS in both variants (29 passed); make repeat-top identical at the tree and routed stages"

@@ -8,20 +8,19 @@ filters bilinearly and sends the four images out on one time-multiplexed
 AXI4-Stream. It is one top level, `mfp_top`, holding four copies of one
 hardened partition, `mfp_plane`, with 40 SRAM macros in all.
 
-**Release 1.1 candidate** is the build of run 023, which changes the top's
-clock distribution and the order of its scan chains (the clock plan, runs
-021 to 023) and no RTL, bench or mission target; the partition keeps
-release 1.0's layout byte for byte. One `make signoff` on a fresh clone of
-commit d03b853 into an empty build folder passed 23 of its 25 steps: the
-top's sign-off failed its crossings check in both variants on two scan
-outputs that the new chain order moved. Commit 6cd9ebc mends that in the
-sign-off configuration, and the top's two sign-off runs, repeated on the same
-build at that commit, give **SIGNOFF PASS** in both variants (29 passed).
-The release bars (`make release`) on that build give SIGNOFF PASS in all
-four runs (partition 29 passed, top 30 passed, record check included).
-It is a candidate, not release 1.1: one clean-checkout `make signoff` of
-the closing commit that passes every step in one pass has not been run, and
-no tag is set. The record is `runs/023-clean-checkout-clock-plan.rst`.
+**Release 1.1** is the build of run 024, a `make signoff` on a fresh clone
+of commit f2ee7c7 into an empty build folder that passed all 25
+of its steps in one pass, with **SIGNOFF PASS** at both levels in both
+variants (partition 28 passed, top 29 passed) and the release bars
+(`make release`) at SIGNOFF PASS in the partition's two runs (29 passed);
+the top's two release runs had not ended at this commit. It
+changes the top's clock distribution and the order of its scan chains (the
+clock plan, runs 021 to 023) and no RTL, bench or mission target. The
+partition keeps release 1.0's layout byte for byte, and the top came out
+byte-identical to run 023's, its ECO stage included. The record is
+`runs/024-clean-checkout-release-1.1.rst`. Tag v1.1 is on the commit that
+lands that record, whose RTL, bench, constraints, flow and scripts are
+those of f2ee7c7 (only records and documents differ).
 
 **Release 1.0** is the build of run 020 (record
 `runs/020-clean-checkout-release.rst`, tag v1.0): RTL, constraints and flow
@@ -30,38 +29,40 @@ of a1d4bc8, views of 7d78e45. It stays buildable from its tag:
 `make release` as below. RTL freeze is declared at commit 3d595fc (see the
 plan, section RTL freeze).
 
-![mfp_top placement with its four partitions, register files, channels and keep-out, run 019 (release 1.0)](runs/top-6_final.png)
+![mfp_top placement with its four partitions, register files, channels and keep-out, run 024 (release 1.1)](runs/top-6_final.png)
 
-![clk arrival at each top register at FF against the median, blue 60 ps early to red 60 ps late, run 023 (the clock plan)](runs/skew-023-FF.png)
+![clk arrival at each top register at FF against the median, blue 60 ps early to red 60 ps late, run 023 (the clock plan; run 024's top is identical)](runs/skew-023-FF.png)
 
 ## Targets and results
 
 Figures are from the runs named; `runs/runs.csv` is the table of runs,
 `runs/*.rst` the records and `runs/signoff.csv` the figures that the sign-off
 command recorded (renewed in run 019, rewritten unchanged in run 020, the
-top's rows renewed in run 023).
+top's rows renewed in run 023, rewritten unchanged in run 024). Run 024
+rebuilt both levels byte-identical to run 023's, so a figure of run 023
+holds for release 1.1.
 
 | Target | Required | Measured | From |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +24.4 ps (SS), hold +7.2 ps (FF) | run 020 (layout of run 014) |
-| core clock, top | 1.0 GHz | sign-off setup slack +24.5 ps (SS), hold +5.3 ps (FF, every mode) | run 023 |
-| flat timing, top with partitions | the budgets in one flat netlist, R18's 50 ps at the boundaries | 54 of 54 pass in every mode at SS and FF; hold at FF +5.3 ps; boundary setup +155.9 ps at SS | run 023 |
-| band row, four planes | at most 96 cycles | 96.00 | bench, test=workload, runs 020 and 023 |
-| band fill, every band start | at most 10,000 cycles | 1,762 (the first band of the second frame) | bench, test=workload, runs 020 and 023 |
-| cells, partition | about 27,800 (plan, Sizes) | 27,758 at synthesis | run 020 |
-| cells, top | about 29,500 (plan, Sizes) | 29,535 at synthesis, 1,198 hold buffers in the final layout (within the size limit) | run 023 |
-| outline | partition 20,220 um2, top 141,380 um2 | 20,219.8 and 141,373.5 um2 | run 023 |
-| macros placed | 40 | 32 SRAMs and 8 register files | run 023 |
-| partition utilization | 54% | 53.6% in the final layout | run 014 layout, signed off in 020 |
-| top channels | at most 12 um | within 12 um (floorplan check on the final top, 372,057 checks) | run 023 |
-| SLVT cells | at most 32% | 15.39% (partition), 0% (top) | runs 020 and 023 |
-| hold buffers | under 8% of cell area | 5.18% (partition), 1.89% (top, 1,198 buffers; 6.63% and 4,437 in release 1.0) | runs 020 and 023 |
-| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 023 |
-| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1163.9 to 1282.6 ps (SS), 1207.2 to 1268.3 ps (FF), routed top | run 023 |
-| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW; top 1.35% (VDD) and 1.56% (VSS) at 120.6 mW | runs 020 and 023 |
-| static IR drop, shift | as functional | partition 0.062% at 6.5 mW; top 0.36% (VDD) and 0.45% (VSS) at 33.3 mW | runs 020 and 023 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 passed) in both variants; top SIGNOFF PASS (29 passed) in both variants at 6cd9ebc on run 023's build, after a first pass at d03b853 failed crossings; release bars (`--release`): SIGNOFF PASS in all four runs (29 and 30 passed) | run 023 |
-| repeatable layout | the same inputs give the same layout | the partition came out byte-identical to release 1.0's in run 023; the clock-plan top came out the same at the tree stage in trial B2 and in run 023 (the same tap, leaf and chain figures), but `make repeat-top` was not run on it | runs 020 and 023 |
+| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +24.4 ps (SS), hold +7.2 ps (FF) | runs 020 and 024 (layout of run 014) |
+| core clock, top | 1.0 GHz | sign-off setup slack +24.5 ps (SS), hold +5.3 ps (FF, every mode) | run 024 |
+| flat timing, top with partitions | the budgets in one flat netlist, R18's 50 ps at the boundaries | 54 of 54 pass in every mode at SS and FF; hold at FF +5.3 ps; boundary setup +155.9 ps at SS | run 024 |
+| band row, four planes | at most 96 cycles | 96.00 | bench, test=workload, runs 020 and 024 |
+| band fill, every band start | at most 10,000 cycles | 1,762 (the first band of the second frame) | bench, test=workload, runs 020 and 024 |
+| cells, partition | about 27,800 (plan, Sizes) | 27,758 at synthesis | runs 020 and 024 |
+| cells, top | about 29,500 (plan, Sizes) | 29,535 at synthesis, 1,198 hold buffers in the final layout (within the size limit) | run 024 |
+| outline | partition 20,220 um2, top 141,380 um2 | 20,219.8 and 141,373.5 um2 | run 024 |
+| macros placed | 40 | 32 SRAMs and 8 register files | run 024 |
+| partition utilization | 54% | 53.6% in the final layout | run 014 layout, signed off in 020 and 024 |
+| top channels | at most 12 um | within 12 um (floorplan check on the final top, 372,057 checks) | run 024 |
+| SLVT cells | at most 32% | 15.39% (partition), 0% (top) | runs 020 and 024 |
+| hold buffers | under 8% of cell area | 5.18% (partition), 1.89% (top, 1,198 buffers; 6.63% and 4,437 in release 1.0) | runs 020 and 024 |
+| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 024 |
+| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1163.9 to 1286.0 ps (SS), 1207.2 to 1268.3 ps (FF), routed top | run 024 |
+| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW; top 1.35% (VDD) and 1.56% (VSS) at 120.6 mW | runs 020 and 024 |
+| static IR drop, shift | as functional | partition 0.062% at 6.5 mW; top 0.36% (VDD) and 0.45% (VSS) at 33.3 mW | runs 020 and 024 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in both variants at both levels (partition 28 passed, top 29 passed) in one clean-checkout pass of all 25 steps; release bars (`--release`): SIGNOFF PASS in the partition's two runs (29 passed), the top's pending | run 024 |
+| repeatable layout | the same inputs give the same layout | `make repeat-top`: tree and routed DEF and netlist identical in a second build of the clock-plan top, its failing case seen; run 024 rebuilt both levels byte-identical to run 023's, the top's ECO stage included | runs 023 and 024 |
 
 ## Status
 
@@ -76,8 +77,8 @@ utilization, SLVT, outline and hold-buffer targets on the final layouts,
 flat timing in every mode at SS and FF with one port reference, layouts
 that repeat exactly (ECO stage included), the hand-off views (`make views`)
 and the integration notes (`doc/integration.rst`), one clean-checkout
-`make signoff` (run 020), release 1.0, and the top's clock plan (runs 021
-to 023).
+`make signoff` (runs 020 and 024), release 1.0, the top's clock plan (runs
+021 to 023) and release 1.1 (run 024).
 
 Run 019 (record `runs/019-reference-repeatability-hold.rst`) made three
 changes to the top. The constraints now count the port budgets from the
@@ -120,13 +121,14 @@ the spread is 12.3 ps at FF, and the top's hold buffers fell from 4,437
 and in flat timing, setup +24.5 ps at SS, power 120.6 mW and clock power
 4.08 mW in func (release 1.0: 121.5 and 4.67 mW), 1.50 mW in shift (1.63).
 
+Run 024 (record `runs/024-clean-checkout-release-1.1.rst`) is release
+1.1's closing pass: `make signoff` on a fresh clone of f2ee7c7 passed all 25
+steps in one pass, and both levels came out byte-identical to run 023's.
+`make repeat-top` on the clock-plan top built it a second time from the
+same placement with identical tree and routed databases.
+
 Open:
 
-- release 1.1 needs one clean-checkout `make signoff` of the closing commit
-  that passes every step in one pass; run 023's pass was of d03b853, whose
-  crossings entry for the scan outputs 6cd9ebc mended, and only the top's
-  two sign-off runs were repeated after that.
-- `make repeat-top` was not run on the clock-plan top.
 - the setup and hold goals of the clock-plan job are met by small margins:
   setup +24.5 ps at SS against +24.4, hold +5.3 ps at FF against +5. The
   partition pins were set on global-route parasitics that read the top's
