@@ -55,15 +55,16 @@ Release bars
 
 ``scripts/release.sh`` (``make release``) on the same build in the same
 clone, the partition's pair with ``RELEASE_LEVELS=mfp_plane`` on CPUs 8 to
-14 beside the top's layout (04:28 to 04:57), the top's pair after the top's
-sign-off runs::
+14 beside the top's layout (04:28 to 05:04), the top's pair on CPUs 6 to 9
+and 10 to 14 after the top's sign-off runs (06:03 to 07:34)::
 
     SIGNOFF PASS mfp_plane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS mfp_plane-shift: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mfp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mfp_top-shift: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's release pair (CPUs 6 to 9 and 10 to 14, from 06:03) had not
-ended when this record was first committed; its verdicts follow in the
-next commit.
+The record check compared the figures of each run with ``runs/signoff.csv``
+and passed (20 of 20 items at the partition, 21 of 21 at the top).
 
 Repeatable top
 --------------

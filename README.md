@@ -12,8 +12,7 @@ hardened partition, `mfp_plane`, with 40 SRAM macros in all.
 of commit f2ee7c7 into an empty build folder that passed all 25
 of its steps in one pass, with **SIGNOFF PASS** at both levels in both
 variants (partition 28 passed, top 29 passed) and the release bars
-(`make release`) at SIGNOFF PASS in the partition's two runs (29 passed);
-the top's two release runs had not ended at this commit. It
+(`make release`) at SIGNOFF PASS in all four runs (29 and 30 passed). It
 changes the top's clock distribution and the order of its scan chains (the
 clock plan, runs 021 to 023) and no RTL, bench or mission target. The
 partition keeps release 1.0's layout byte for byte, and the top came out
@@ -61,7 +60,7 @@ holds for release 1.1.
 | shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1163.9 to 1286.0 ps (SS), 1207.2 to 1268.3 ps (FF), routed top | run 024 |
 | static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW; top 1.35% (VDD) and 1.56% (VSS) at 120.6 mW | runs 020 and 024 |
 | static IR drop, shift | as functional | partition 0.062% at 6.5 mW; top 0.36% (VDD) and 0.45% (VSS) at 33.3 mW | runs 020 and 024 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in both variants at both levels (partition 28 passed, top 29 passed) in one clean-checkout pass of all 25 steps; release bars (`--release`): SIGNOFF PASS in the partition's two runs (29 passed), the top's pending | run 024 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in both variants at both levels (partition 28 passed, top 29 passed) in one clean-checkout pass of all 25 steps; release bars (`--release`): SIGNOFF PASS in all four runs (29 and 30 passed) | run 024 |
 | repeatable layout | the same inputs give the same layout | `make repeat-top`: tree and routed DEF and netlist identical in a second build of the clock-plan top, its failing case seen; run 024 rebuilt both levels byte-identical to run 023's, the top's ECO stage included | runs 023 and 024 |
 
 ## Status
@@ -123,7 +122,8 @@ and in flat timing, setup +24.5 ps at SS, power 120.6 mW and clock power
 
 Run 024 (record `runs/024-clean-checkout-release-1.1.rst`) is release
 1.1's closing pass: `make signoff` on a fresh clone of f2ee7c7 passed all 25
-steps in one pass, and both levels came out byte-identical to run 023's.
+steps in one pass, both levels came out byte-identical to run 023's, and
+`make release` on its build gave SIGNOFF PASS in all four runs.
 `make repeat-top` on the clock-plan top built it a second time from the
 same placement with identical tree and routed databases.
 
