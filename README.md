@@ -17,14 +17,18 @@ changes the top's clock distribution and the order of its scan chains (the
 clock plan, runs 021 to 023) and no RTL, bench or mission target. The
 partition keeps release 1.0's layout byte for byte, and the top came out
 byte-identical to run 023's, its ECO stage included. The record is
-`runs/024-clean-checkout-release-1.1.rst`. Tag v1.1 is on the commit that
-lands that record, whose RTL, bench, constraints, flow and scripts are
-those of f2ee7c7 (only records and documents differ).
+`runs/024-clean-checkout-release-1.1.rst`. Release 1.1 is the commit that
+lands that record (tagged v1.1 where tags are kept), whose RTL, bench,
+constraints, flow and scripts are those of f2ee7c7; only records and
+documents differ. To rebuild it, check out f2ee7c7 or the release
+commit in a fresh clone, then run `make signoff` and `make release` as
+below.
 
 **Release 1.0** is the build of run 020 (record
-`runs/020-clean-checkout-release.rst`, tag v1.0): RTL, constraints and flow
-of a1d4bc8, views of 7d78e45. It stays buildable from its tag:
-`git checkout v1.0` in a fresh clone, then `make signoff` and
+`runs/020-clean-checkout-release.rst`): RTL, constraints and flow
+of a1d4bc8, views of 7d78e45, recorded at commit aaa0294 (tagged v1.0
+where tags are kept). It stays buildable from that commit:
+`git checkout aaa0294` in a fresh clone, then `make signoff` and
 `make release` as below. RTL freeze is declared at commit 3d595fc (see the
 plan, section RTL freeze).
 
