@@ -5,7 +5,8 @@ package mfp_bench_pkg;
   typedef enum int {
     DEPTH_ANY,
     DEPTH_SPLIT,
-    DEPTH_EDGES
+    DEPTH_EDGES,
+    DEPTH_ZERO
   } depth_mode_t;
 
   function automatic logic [31:0] mix(logic [31:0] value);
@@ -74,6 +75,7 @@ package mfp_bench_pkg;
             default: return pick[15:0];
           endcase
         end
+        DEPTH_ZERO: return 16'h0000;
         default: return h[31:16];
       endcase
     endfunction

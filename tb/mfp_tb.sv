@@ -1573,6 +1573,43 @@ module mfp_tb;
     configure(cfg);
     send_frame(cfg, DEPTH_EDGES);
     wait_video_idle();
+
+    // Taps outside the window are black, also where a tap of the previous
+    // pixel in the row lies at the same local column or row offset (Warp and
+    // filter; Strip buffer). Each frame gives one plane weight 255 at depth 0.
+    // Plane 2, band 0: the second pixel's taps lie in columns 127 and 128,
+    // 128 columns from the first pixel's taps and outside the window.
+    cfg = reset_config();
+    cfg.bands = 2;
+    cfg.height = 2;
+    cfg.warp[2] = make_warp(0.25, 0.0, 127.0, 0.0, 0.0, 1.0);
+    cfg = set_depths(cfg, 0, 0, 0, 16'hFFFF);
+    configure(cfg);
+    send_frame(cfg, DEPTH_ZERO);
+    wait_video_idle();
+
+    // Plane 1, row 0: the second pixel's taps lie in rows 67 and 68, 64 rows
+    // below the first pixel's taps and outside the window.
+    cfg = reset_config();
+    cfg.bands = 1;
+    cfg.height = 70;
+    cfg.warp[1] = make_warp(0.25, 3.5, 1.0, 0.0, 64.0, 1.0);
+    cfg = set_depths(cfg, 0, 0, 16'hFFFF, 16'hFFFF);
+    configure(cfg);
+    send_frame(cfg, DEPTH_ZERO);
+    wait_video_idle();
+
+    // Plane 2, band 1: the first pixel reads columns 96 and 97, the next one's
+    // taps are clamped to column 0, outside band 1's window, at the local
+    // column of column 96.
+    cfg = reset_config();
+    cfg.bands = 2;
+    cfg.height = 2;
+    cfg.warp[2] = make_warp(9408.25, 0.0, -97.0, 0.0, 0.0, 1.0);
+    cfg = set_depths(cfg, 0, 0, 0, 16'hFFFF);
+    configure(cfg);
+    send_frame(cfg, DEPTH_ZERO);
+    wait_video_idle();
   endtask
 
   task automatic test_core_reset();

@@ -505,21 +505,30 @@ module mfp_warp_coord #(
 
   // a tap at the place of a tap of the previous pixel in the row takes its
   // value and reads nothing, because a tap held at the frame edge would
-  // otherwise read one bank class every cycle and starve its writes
+  // otherwise read one bank class every cycle and starve its writes. Local
+  // columns and row offsets name a source pixel uniquely only inside the
+  // window, so a tap is reused only where it and the tap that it matches are
+  // both inside the window.
   logic       rows_same;
+  logic [1:0] row_both_ok;
   logic [1:0] column_same_first;
   logic [1:0] column_same_second;
+  logic [1:0] column_match;
   logic [3:0] reuse;
   logic [1:0] reuse_source;
+  logic [1:0] held_row_ok;
+  logic [1:0] held_column_ok;
 
   assign rows_same = ~resolved_row_first & (row_offset == window_row_offset) & (row_step == window_row_step);
+  assign row_both_ok = row_ok & held_row_ok;
 
   for (genvar tap = 0; tap < 2; tap++) begin : g_reuse
-    assign column_same_first[tap] = local_column[tap] == {window_word[0], window_pixel[0]};
-    assign column_same_second[tap] = local_column[tap] == {window_word[1], window_pixel[1]};
+    assign column_same_first[tap] = held_column_ok[0] & (local_column[tap] == {window_word[0], window_pixel[0]});
+    assign column_same_second[tap] = held_column_ok[1] & (local_column[tap] == {window_word[1], window_pixel[1]});
+    assign column_match[tap] = rows_same & column_ok[tap] & (column_same_first[tap] | column_same_second[tap]);
     assign reuse_source[tap] = ~column_same_first[tap];
-    assign reuse[tap] = rows_same & (column_same_first[tap] | column_same_second[tap]);
-    assign reuse[2 + tap] = reuse[tap];
+    assign reuse[tap] = column_match[tap] & row_both_ok[0];
+    assign reuse[2 + tap] = column_match[tap] & row_both_ok[1];
   end
 
   // banks read by this pixel, registered for the write arbiter
@@ -567,6 +576,8 @@ module mfp_warp_coord #(
       window_pixel[1] <= local_column[1][0];
       window_reuse <= reuse;
       window_reuse_source <= reuse_source;
+      held_row_ok <= row_ok;
+      held_column_ok <= column_ok;
     end
   end
 
