@@ -222,11 +222,13 @@ sign-off, on a scan hop between configuration-copy registers.
 Resets
 ------
 
-Both resets are asynchronous, active low, synchronized inside by two
-flip-flops in their own domain and applied synchronously. Either may be
-applied at any time, alone or with the other, and the clock of its domain
-must run for the stated number of cycles while it is low. In capture mode
-both count shift_clk0 cycles.
+Both resets are asynchronous, active low, synchronized inside by two flip-flops
+in their own domain and applied synchronously. Either may be applied at any
+time, alone or with the other, and the clock of its domain must run for the
+stated number of cycles while it is low. In capture mode both count shift_clk0
+cycles. clk must also run while ring_rst_n is low and for four cycles after it
+rises, because the core sees the ring reset through its own synchronizer on
+clk.
 
 ==========  ==================  ==============================================================
 Reset       Minimum low         Clears
@@ -235,8 +237,11 @@ rst_n       16 clk cycles       ingress, depth-to-weight, broadcast, the core si
                                 commit handshake, the active configuration (to the ring's
                                 reset values), the four partitions, the sequencer and the
                                 BIST status
-ring_rst_n  8 ring_clk cycles   the ring node: shadow set, STATUS, R0 to R2 and the ring
-                                pipeline
+ring_rst_n  8 ring_clk cycles,  the ring node: shadow set, STATUS, R0 to R2 and the ring
+            with clk running    pipeline
+            throughout and for
+            4 clk cycles after
+            the rise
 ==========  ==================  ==============================================================
 
 During rst_n, pixels in flight are lost. s_axis_tready and m_axis_tvalid are
@@ -316,9 +321,12 @@ eight register files) with a March C- sequence at clk, all in parallel.
    time.
 4. Read bist_fail, which is valid while bist_done is high.
 
-Both outputs stay until bist_start is lowered, which clears them and ends a
-run in progress. The next rise starts a new run. While bist_mode is high the
-block accepts no s_axis beat and sends no m_axis beat.
+Both outputs stay until bist_start is lowered, which ends a run in progress.
+Counting the first rising edge of clk at which bist_start is low as edge 1,
+bist_done and bist_fail are low from edge 4, and a run that reaches its edge
+2,572 before edge 4 raises bist_done until edge 4. The next rise starts a new
+run. While bist_mode is high the block accepts no s_axis beat and sends no
+m_axis beat.
 
 Views
 -----

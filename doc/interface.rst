@@ -217,10 +217,11 @@ first beat of band row 32 of a band to that of a later band row of the same
 band.
 
 The band fill of an output band is the time up to its first output beat. For
-the first band of a frame it is counted from the frame's first s_axis beat,
-and for every later band from the last output beat of the band before. With
-the source never stalling and m_axis_tready high, the band fill of every band
-is at most 10,000 cycles, the first band of a frame included.
+the first band of a frame it is counted from the first cycle in which the
+source offers the frame's first beat, and for every later band from the last
+output beat of the band before. With the source never stalling and
+m_axis_tready high, the band fill of every band is at most 10,000 cycles, the
+first band of a frame included.
 
 Latency from the last source beat of a frame to the last output beat of the
 frame is bounded by the partition pipeline and the sequencer and is not
@@ -257,8 +258,8 @@ packet with done 1, or with a reserved op, is passed on unchanged. The host
 therefore sees each request come back with done set and, for a read, the
 value.
 
-A write to a read-only or unused address has no effect. A read of an unused
-address returns 0.
+A write to a read-only or unused address has no effect, apart from setting
+refused while busy. A read of an unused address returns 0.
 
 Register map
 ------------
@@ -266,19 +267,22 @@ Register map
 All registers are 16 bits. The configuration registers form the shadow set.
 Reset values are those after a ring reset. Unused bits read 0.
 
-==============  =========  ======  ======  =====================================================
-Address         Name       Access  Reset   Function
-==============  =========  ======  ======  =====================================================
-0x00            ID         RO      0x4D46  block identifier
-0x01            CONTROL    WO      0       bit 0: write 1 to commit the shadow set
-0x02            STATUS     RO/W1C  0       see below
-0x04            BANDS      RW      1       frame width in bands, bits 7:0 (0 is taken as 1)
-0x05            HEIGHT     RW      32      frame height in rows, bits 11:0 (0 is taken as 1)
-0x08 + i        DEPTH_i    RW      i·16384 plane depth Di, i = 0 to 3
-0x0C + 2i       RECIP_i_L  RO      1020    Ri bits 15:0, i = 0 to 2, from the last commit
-0x0D + 2i       RECIP_i_H  RO      0       Ri bits 23:16 in bits 7:0
-0x20 + 16p + k  WARP_p_k   RW      id      warp coefficient word k of plane p, below
-==============  =========  ======  ======  =====================================================
+==============  =========  ======  =======  =====================================================
+Address         Name       Access  Reset    Function
+==============  =========  ======  =======  =====================================================
+0x00            ID         RO      0x4D46   block identifier
+0x01            CONTROL    WO      0        bit 0: write 1 to commit the shadow set; reads 0
+0x02            STATUS     RO/W1C  0        see below
+0x04            BANDS      RW      1        frame width in bands, bits 7:0 (0 is taken as 1)
+0x05            HEIGHT     RW      32       frame height in rows, bits 11:0 (0 is taken as 1)
+0x08 + i        DEPTH_i    RW      i·16384  plane depth Di, i = 0 to 3
+0x0C + 2i       RECIP_i_L  RO      1020     Ri bits 15:0, i = 0 to 2
+0x0D + 2i       RECIP_i_H  RO      0        Ri bits 23:16 in bits 7:0
+0x20 + 16p + k  WARP_p_k   RW      id       warp coefficient word k of plane p, below
+==============  =========  ======  =======  =====================================================
+
+RECIP_i hold R0 to R2 from the last commit. During a commit each takes its new
+value when the divider has computed it, before request rises.
 
 Warp words of plane p (k = 0 to 11): X0 low, X0 high, Y0 low, Y0 high, A low,
 A high (bits 7:0), B low, B high, C low, C high, D low, D high. The reset
@@ -299,18 +303,20 @@ Commit
 
 A write of 1 to CONTROL bit 0 starts a commit, and busy rises. The node
 computes R0 to R2 from DEPTH_0 to DEPTH_3 with a sequential divider (at most
-100 ring_clk cycles), then raises the commit request to the core, and request
-reads 1. A frame whose first beat the core accepts while it sees the request
-(the frame start) is marked for the new set. The core copies the whole shadow
-set into its active configuration when that beat enters the pipeline, after
-the previous frame's beats have left it, and then acknowledges. Every pixel of
-a frame is therefore weighted with one configuration. When the node sees the acknowledge it lowers the request,
-and one ring_clk cycle later clears busy.
+100 ring_clk cycles), then, once the previous commit's acknowledge has fallen
+(which needs clk), raises the commit request to the core, and request reads 1.
+A frame whose first beat the core accepts while it sees the request (the frame
+start) is marked for the new set. The core copies the whole shadow set into its
+active configuration when that beat enters the pipeline, after the previous
+frame's beats have left it, and then acknowledges. Every pixel of a frame is
+therefore weighted with one configuration. When the node sees the acknowledge
+it lowers the request, and one ring_clk cycle later clears busy.
 
-While busy is set the shadow set is frozen. A write to any register other
-than CONTROL and STATUS is ignored and sets refused. A write of 1 to CONTROL
-while busy is set is ignored and sets refused too. The host is expected to
-poll STATUS until busy is 0 before it writes the next configuration.
+While busy is set the shadow set is frozen. A write to any address other than
+CONTROL and STATUS, used or not, is ignored and sets refused. A write of 1 to
+CONTROL while busy is set is ignored and sets refused too, and a write of 0 to
+CONTROL has no effect. The host is expected to poll STATUS until busy is 0
+before it writes the next configuration.
 
 Which frame gets the new configuration:
 
@@ -321,6 +327,11 @@ Which frame gets the new configuration:
   leaves the node at least one ring_clk cycle after the request rose, longer
   than the core takes to see it.
 * A frame that starts between the two uses either, whole.
+
+A commit that changes BANDS or HEIGHT must not meet a frame start: the source
+holds its next frame start from the CONTROL write until a STATUS read returns
+request = 1, and after a core reset during such a commit until the host has
+committed again and read request = 1.
 
 A configuration always reaches the core as a whole. The shadow set stays
 frozen for one ring_clk cycle after the request falls, which is longer than
@@ -342,12 +353,15 @@ applied synchronously.
 Reset       Minimum low time                         Logic out of reset
 =========== ======================================== =====================
 rst_n       16 clk cycles                            see below
-ring_rst_n  8 ring_clk cycles                        see below
+ring_rst_n  8 ring_clk cycles, with clk running      see below
+            throughout and for 4 clk cycles after
+            the rise
 =========== ======================================== =====================
 
 Both resets may be applied at any time, together or alone, and either clock
 may be running or not, except that each clock must give the stated number of
-cycles while its reset is low.
+cycles while its reset is low, and clk must run while ring_rst_n is low and
+for four cycles after it rises.
 
 Core reset alone (ring_rst_n high):
 
@@ -385,13 +399,15 @@ words; ascending read 0, write 1; ascending read 1, write 0; descending read
 0, write 1; descending read 1, write 0; read 0 to all words. 0 and 1 are all
 zeros and all ones in every bit of the word.
 
-To run it: hold rst_n low, set bist_mode high, release rst_n, raise
-bist_start, and wait for bist_done. bist_fail is valid when bist_done is high
-and stays with it. Both stay until bist_start is lowered, which clears them.
-Lowering bist_start also ends a run in progress, and the next rise starts a
-new run from the beginning. While bist_mode is high the design accepts no
-s_axis beat and sends no m_axis beat. bist_mode changes only while rst_n is
-low.
+To run it: hold rst_n low, set bist_mode high, release rst_n, raise bist_start,
+and wait for bist_done. bist_fail is valid when bist_done is high and stays
+with it. Both stay until bist_start is lowered. Counting the first rising edge
+of clk at which bist_start is low as edge 1, bist_done and bist_fail are low
+from edge 4. Lowering bist_start also ends a run in progress, and a run that
+reaches its edge 2,572 before edge 4 raises bist_done until edge 4. The next
+rise starts a new run from the beginning. While bist_mode is high the design
+accepts no s_axis beat and sends no m_axis beat. bist_mode changes only while
+rst_n is low.
 
 While no run is in progress the macros are not enabled by the BIST, and the
 values that it drives on their address, write and data pins are free.
@@ -487,9 +503,9 @@ Pixel beats (bc_valid high, bc_cfg low) carry
 ``{w1[7:0], rgb1[29:0], w0[7:0], rgb0[29:0]}``: the two pixels of one s_axis
 beat with the partition's own weights, pixel 0 on the left.
 
-Configuration beats (bc_valid and bc_cfg high) come three in a row ahead of
-every frame's first pixel beat and carry the plane's configuration for that
-frame:
+Configuration beats (bc_valid and bc_cfg high) come in order, beats 0 to 2,
+ahead of every frame's first pixel beat, with no pixel beat but possibly idle
+cycles between them, and carry the plane's configuration for that frame:
 
 ====  ================================================================
 Beat  bc_data
@@ -507,17 +523,21 @@ sent whole the partition's output is undefined (see Frame geometry), so
 whether the partition realigns its column count on bc_sof is left free.
 
 bc_ready is the flow control of the broadcast, registered at both ends. A
-partition takes every beat that reaches it. The top stops sending when it
-sees any partition's bc_ready low, and may still send up to four beats after
-the cycle in which a partition lowered it, so a partition lowers bc_ready
-while it still has room for four beats. A partition lowers bc_ready when its
-strip-buffer write queue is nearly full or a row may not yet be written, and
-holds it low after a configuration beat while its previous frame's
-configuration set still waits for the warp to start that frame.
+partition takes every beat that reaches it. The top stops sending when it sees
+any partition's bc_ready low, and may still send a beat in the first cycle in
+which bc_ready is low and in each of the three cycles after it, so a partition
+lowers bc_ready while it still has room for four beats. A partition lowers
+bc_ready when its strip-buffer write queue is nearly full or a row may not yet
+be written, and holds it low after a configuration beat while its previous
+frame's configuration set still waits for the warp to start that frame.
 
 While rst_n is low, from the second clk edge at which it is sampled low,
 every SRAM chip enable of the partition is low, as it is while test_mode is
 high, and bist_done and bist_fail are low.
+
+Counting the first rising edge of clk at which the partition's bist_start is
+high as edge 1, its bist_done rises at edge 2,567. bist_done and bist_fail are
+low from the second edge at which its bist_start is low.
 
 px_data carries the plane's output pixels in output order: each output band
 row left to right, band rows in order. A partition sends a pixel only when it

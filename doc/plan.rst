@@ -189,16 +189,16 @@ cycles.
 Clocks and modes
 ----------------
 
-===========  =========  ======================================================
-Clock        Frequency  Source and use
-===========  =========  ======================================================
-clk          1.0 GHz    core clock, all video logic, BIST
-ring_clk     100 MHz    configuration ring, asynchronous to clk
-test_clk     800 MHz    test controller, test modes only
-shift_clk0-3 200 MHz    from test_clk by a two-bit Johnson counter, 1.25 ns
-                        apart; shift_clk p clocks partition p, shift_clk0 also
-                        the top's and the ring's flip-flops
-===========  =========  ======================================================
+============  =========  ======================================================
+Clock         Frequency  Source and use
+============  =========  ======================================================
+clk           1.0 GHz    core clock, all video logic, BIST
+ring_clk      100 MHz    configuration ring, asynchronous to clk
+test_clk      800 MHz    test controller, test modes only
+shift_clk0-3  200 MHz    from test_clk by a two-bit Johnson counter, 1.25 ns
+                         apart; shift_clk p clocks partition p, shift_clk0 also
+                         the top's and the ring's flip-flops
+============  =========  ======================================================
 
 ======== =========================== ==========================================
 Mode     Clocks                      Static inputs
@@ -310,17 +310,17 @@ functional slack for this.
 Crossings
 ---------
 
-==========================  ===========================  =====================
-Crossing                    From, to                     Scheme
-==========================  ===========================  =====================
-commit request              ring_clk to clk              two-flop synchronizer
-commit acknowledge          clk to ring_clk              two-flop synchronizer
-shadow set                  ring_clk to clk              qualified by request
-ring reset seen by the core ring_rst_n to clk            two-flop synchronizer
-rst_n                       pin to clk                   reset synchronizer
-ring_rst_n                  pin to ring_clk              reset synchronizer
-bist_start                  pin to clk                   two-flop synchronizer
-==========================  ===========================  =====================
+===========================  ===========================  =====================
+Crossing                     From, to                     Scheme
+===========================  ===========================  =====================
+commit request               ring_clk to clk              two-flop synchronizer
+commit acknowledge           clk to ring_clk              two-flop synchronizer
+shadow set                   ring_clk to clk              qualified by request
+ring reset seen by the core  ring_rst_n to clk            two-flop synchronizer
+rst_n                        pin to clk                   reset synchronizer
+ring_rst_n                   pin to ring_clk              reset synchronizer
+bist_start                   pin to clk                   two-flop synchronizer
+===========================  ===========================  =====================
 
 Scan chains are stitched by placement, so a few scan hops join a clk
 register to a ring_clk register. In func and bist scan_en is held low and
