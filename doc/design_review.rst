@@ -168,7 +168,10 @@ flush bench.
      - A tap on the same source pixel as one of the previous pixel's taps in
        the same row reuses that value and reads no SRAM (interface
        specification, Strip buffer).
-     - test=magnify and test=pose (band_row_cycles at most 96)
+     - test=magnify and test=pose (band_row_cycles at most 96); test=pose
+       also sends frames whose taps outside the window lie 128 columns or 64
+       rows from a previous pixel's taps, or are clamped to the frame edge,
+       and must be black
    * - S4
      - With the partitions centred in height, partitions 0 and 2 kept about
        1 um between their south edge, where their clock, reset, scan, test
