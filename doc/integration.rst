@@ -8,11 +8,10 @@ a west column and the channels. It runs at 1.0 GHz and is signed off at SS
 (0.63 V, 100 C) for setup and at SS and FF for hold. The behaviour at the
 ports is defined in the interface specification, and the floorplan, clocks
 and budgets are derived in the design plan. Measured figures on this page
-come from run 024, the build of release 1.1 (a clean-checkout pass of
-commit f2ee7c7, with the partition's layout of run 014), unless another run
-is named. Release 1.1 changes the top's clock distribution and scan chain
-order from release 1.0 (run 020, commit a1d4bc8) and nothing at its ports
-or in the partition.
+come from run 025, the build of commit 459af8b with both levels laid out
+again after the warp's tap-reuse mend, unless another run is named. That
+build changes the partition's warp logic and both layouts from release 1.1
+(run 024) and nothing at the ports of either level.
 
 Outline and keep-out
 --------------------
@@ -112,18 +111,19 @@ straps that run over them.
 
 The static drop at the workload power is within its share at both levels.
 The page Static IR drop of release 1.0 (run 020) gives the worst points,
-reports and drop maps, with the same grid and, in func, the same top drop.
+reports and drop maps, with the same grid and, in func, a top drop within
+0.01% of run 025's.
 
 =========  ========  ========  =========  =========  =======
 Level      Workload  Power     VDD drop   VSS drop   Limit
 =========  ========  ========  =========  =========  =======
-mfp_top    func      120.6 mW  1.349%     1.556%     2.0%
-mfp_top    shift     33.3 mW   0.359%     0.449%     2.0%
-mfp_plane  func      25.2 mW   0.239%     0.169%     0.4%
-mfp_plane  shift     6.5 mW    0.062%     0.061%     0.4%
+mfp_top    func      120.9 mW  1.354%     1.560%     2.0%
+mfp_top    shift     33.5 mW   0.352%     0.464%     2.0%
+mfp_plane  func      25.2 mW   0.186%     0.174%     0.4%
+mfp_plane  shift     6.6 mW    0.067%     0.073%     0.4%
 =========  ========  ========  =========  =========  =======
 
-The drops of the two levels add, to 1.59% on VDD and 1.73% on VSS in func.
+The drops of the two levels add, to 1.54% on VDD and 1.73% on VSS in func.
 The requirement of 3% at 1.25 times the workload power leaves 2.4% at the
 measured power. The package and the chip's supply network above the bumps
 are not part of these figures.
@@ -152,12 +152,12 @@ read these mean arrivals at the top's registers:
 ==========  =========  =========  =========
 Clock       SS         TT         FF
 ==========  =========  =========  =========
-clk         564 ps     425 ps     348 ps
-ring_clk    368 ps     270 ps     215 ps
-shift_clk0  695 ps     514 ps     414 ps
+clk         542 ps     414 ps     343 ps
+ring_clk    361 ps     263 ps     208 ps
+shift_clk0  652 ps     490 ps     399 ps
 ==========  =========  =========  =========
 
-The port registers stay within 50 ps of the clk mean (40.6 ps at most, at SS).
+The port registers stay within 50 ps of the clk mean (18.8 ps at most, at FF).
 
 Port budgets
 ------------
@@ -216,8 +216,8 @@ constraints leave the partitions' registers out of the mean there too. Run
 018's flat timing still counted them, which moved the mean 11 ps later at FF
 and read hold -5.5 ps on s_axis_tdata[43]. With the top's own registers the
 same database reads +5.9 ps on that path in flat timing, against +5.8 ps in
-sign-off. On run 024 the worst hold at FF at the top is +5.3 ps, flat and in
-sign-off, on a scan hop between configuration-copy registers.
+sign-off. On run 025 the worst hold at FF at the top is +7.5 ps, flat and in
+sign-off, into a register file's write data in the sequencer.
 
 Resets
 ------
@@ -292,8 +292,8 @@ give every chain's ports, length, output inversion and cells in order.
 The shift clocks are staggered by 1.25 ns so that the four partitions do not
 switch together. The requirement is 1.25 ns +/- 150 ps between the
 flip-flops of partitions p and p + 1, at SS and FF. On the routed top the
-stagger measured 1163.9 to 1286.0 ps at SS and 1207.2 to 1268.3 ps at FF.
-The shift power was 33.3 mW over the shift workload at 200 MHz.
+stagger measured 1158.3 to 1294.6 ps at SS and 1206.0 to 1270.5 ps at FF.
+The shift power was 33.5 mW over the shift workload at 200 MHz.
 
 In capture (test_mode high, scan_en low) the functional logic runs on the
 shift clocks. The top and the ring node run on shift_clk0, so the ports that
@@ -304,7 +304,7 @@ through the register files, are undefined in capture. The paths from the top
 to partition 1 and from partition 3 back to the top have a 1.25 ns window,
 less 150 ps of uncertainty and 150 ps of stagger tolerance. Boundary paths
 keep at least 50 ps of functional setup slack for this, and flat timing
-measured +155.9 ps at SS in func.
+measured +150.6 ps at SS in func.
 
 Memory BIST
 -----------
@@ -380,7 +380,7 @@ The following rest on estimates rather than measurement:
 * The macro power is that of the specification, 1.8 mW for each SRAM and
   1.0 mW for each register file in func and 0.2 mW for every macro in shift,
   and the macros' Liberty power is left out. In func this is about 66 mW of
-  the top's 120.6 mW, and the power and IR drop above depend on it.
+  the top's 120.9 mW, and the power and IR drop above depend on it.
 * Activity comes from simulation without cell delays, which leaves glitch
   power out.
 * All four partitions draw the power of ``u_plane1``, a middle plane, which

@@ -8,6 +8,24 @@ filters bilinearly and sends the four images out on one time-multiplexed
 AXI4-Stream. It is one top level, `mfp_top`, holding four copies of one
 hardened partition, `mfp_plane`, with 40 SRAM macros in all.
 
+**The current build** is that of run 025 (record
+`runs/025-tap-reuse-mend.rst`). In releases 1.0 and 1.1 the warp's tap
+reuse gave a tap outside the window the value of a tap 128 columns or 64
+rows away, or of a real tap 96 columns from a tap clamped to the frame edge
+(interface specification, Strip buffer), so a warp with such taps sent
+wrong pixels. Commit 5077b47 mends the RTL and both levels were laid out
+again from it. `make signoff` on a fresh clone of 5077b47 into an empty
+build folder stopped at the top's final report, on balance-buffer names
+that the SPEF reader rejects. Commit 459af8b cleans those names in the
+final stage, and `make signoff` run again at 459af8b in the same clone and
+build folder redid the stages whose inputs had changed and passed all 25
+steps, with **SIGNOFF PASS** at both levels in both variants (partition 28
+passed, top 29 passed).
+The partition's release bars pass (29 passed in both variants); the top's
+were not run on this build. This build has no release number. Releases 1.0
+and 1.1 below stay buildable from their commits and carry the tap-reuse
+fault.
+
 **Release 1.1** is the build of run 024, a `make signoff` on a fresh clone
 of commit f2ee7c7 into an empty build folder that passed all 25
 of its steps in one pass, with **SIGNOFF PASS** at both levels in both
@@ -30,47 +48,46 @@ of a1d4bc8, views of 7d78e45, recorded at commit aaa0294 (tagged v1.0
 where tags are kept). It stays buildable from that commit:
 `git checkout aaa0294` in a fresh clone, then `make signoff` and
 `make release` as below. RTL freeze is declared at commit 3d595fc (see the
-plan, section RTL freeze).
+plan, section RTL freeze); the tap-reuse mend of 5077b47 is the one RTL
+change after it.
 
-![mfp_top placement with its four partitions, register files, channels and keep-out, run 024 (release 1.1)](runs/top-6_final.png)
+![mfp_top placement with its four partitions, register files, channels and keep-out, run 025](runs/top-6_final.png)
 
-![clk arrival at each top register at FF against the median, blue 60 ps early to red 60 ps late, run 023 (the clock plan; run 024's top is identical)](runs/skew-023-FF.png)
+![clk arrival at each top register at FF against the median, blue 60 ps early to red 60 ps late, run 025](runs/skew-025-FF.png)
 
 ## Targets and results
 
 Figures are from the runs named; `runs/runs.csv` is the table of runs,
 `runs/*.rst` the records and `runs/signoff.csv` the figures that the sign-off
-command recorded (renewed in run 019, rewritten unchanged in run 020, the
-top's rows renewed in run 023, rewritten unchanged in run 024). Run 024
-rebuilt both levels byte-identical to run 023's, so a figure of run 023
-holds for release 1.1.
+command recorded (renewed in run 025 for both levels). Figures of runs 023
+and 024 are those of release 1.1.
 
 | Target | Required | Measured | From |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +24.4 ps (SS), hold +7.2 ps (FF) | runs 020 and 024 (layout of run 014) |
-| core clock, top | 1.0 GHz | sign-off setup slack +24.5 ps (SS), hold +5.3 ps (FF, every mode) | run 024 |
-| flat timing, top with partitions | the budgets in one flat netlist, R18's 50 ps at the boundaries | 54 of 54 pass in every mode at SS and FF; hold at FF +5.3 ps; boundary setup +155.9 ps at SS | run 024 |
-| band row, four planes | at most 96 cycles | 96.00 | bench, test=workload, runs 020 and 024 |
-| band fill, every band start | at most 10,000 cycles | 1,762 (the first band of the second frame) | bench, test=workload, runs 020 and 024 |
-| cells, partition | about 27,800 (plan, Sizes) | 27,758 at synthesis | runs 020 and 024 |
-| cells, top | about 29,500 (plan, Sizes) | 29,535 at synthesis, 1,198 hold buffers in the final layout (within the size limit) | run 024 |
-| outline | partition 20,220 um2, top 141,380 um2 | 20,219.8 and 141,373.5 um2 | run 024 |
-| macros placed | 40 | 32 SRAMs and 8 register files | run 024 |
-| partition utilization | 54% | 53.6% in the final layout | run 014 layout, signed off in 020 and 024 |
-| top channels | at most 12 um | within 12 um (floorplan check on the final top, 372,057 checks) | run 024 |
-| SLVT cells | at most 32% | 15.39% (partition), 0% (top) | runs 020 and 024 |
-| hold buffers | under 8% of cell area | 5.18% (partition), 1.89% (top, 1,198 buffers; 6.63% and 4,437 in release 1.0) | runs 020 and 024 |
-| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 024 |
-| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1163.9 to 1286.0 ps (SS), 1207.2 to 1268.3 ps (FF), routed top | run 024 |
-| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.239% at 25.2 mW; top 1.35% (VDD) and 1.56% (VSS) at 120.6 mW | runs 020 and 024 |
-| static IR drop, shift | as functional | partition 0.062% at 6.5 mW; top 0.36% (VDD) and 0.45% (VSS) at 33.3 mW | runs 020 and 024 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in both variants at both levels (partition 28 passed, top 29 passed) in one clean-checkout pass of all 25 steps; release bars (`--release`): SIGNOFF PASS in all four runs (29 and 30 passed) | run 024 |
-| repeatable layout | the same inputs give the same layout | `make repeat-top`: tree and routed DEF and netlist identical in a second build of the clock-plan top, its failing case seen; run 024 rebuilt both levels byte-identical to run 023's, the top's ECO stage included | runs 023 and 024 |
+| core clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup slack +19.0 ps (SS), hold +8.3 ps (FF) | run 025 |
+| core clock, top | 1.0 GHz | sign-off setup slack +40.6 ps (SS), hold +7.5 ps (FF, every mode) | run 025 |
+| flat timing, top with partitions | the budgets in one flat netlist, R18's 50 ps at the boundaries | 54 of 54 pass in every mode at SS and FF; hold at FF +7.5 ps; boundary setup +150.6 ps at SS | run 025 |
+| band row, four planes | at most 96 cycles | 96.00 | bench, test=workload, run 025 |
+| band fill, every band start | at most 10,000 cycles | 1,762 (the first band of the second frame) | bench, test=workload, run 025 |
+| cells, partition | about 27,800 (plan, Sizes) | 27,749 at synthesis | run 025 |
+| cells, top | about 29,500 (plan, Sizes) | 29,535 at synthesis, 1,504 hold buffers in the final layout (within the size limit) | run 025 |
+| outline | partition 20,220 um2, top 141,380 um2 | 20,219.8 and 141,373.5 um2 | run 025 |
+| macros placed | 40 | 32 SRAMs and 8 register files | run 025 |
+| partition utilization | 54% | 53.9% in the final layout (floorplan check, 8,770 checks, none failed) | run 025 |
+| top channels | at most 12 um | within 12 um (floorplan check on the final top, 372,158 checks, none failed) | run 025 |
+| SLVT cells | at most 32% | 14.61% (partition), 0% (top) | run 025 |
+| hold buffers | under 8% of cell area | 6.29% (partition, 3,886 buffers), 2.35% (top, 1,504 buffers; 1.89% in release 1.1, 6.63% in 1.0) | run 025 |
+| scan chains | 10 a partition, 6 top, balanced within 2% | 10 and 6, flushed through all 46 chains on the final netlists from the four counter states | run 025 |
+| shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1158.3 to 1294.6 ps (SS), 1206.0 to 1270.5 ps (FF), routed top | run 025 |
+| static IR drop, functional | 0.4% partition, 2.0% top | partition 0.186% at 25.2 mW; top 1.35% (VDD) and 1.56% (VSS) at 120.9 mW | run 025 |
+| static IR drop, shift | as functional | partition 0.073% at 6.6 mW; top 0.35% (VDD) and 0.46% (VSS) at 33.5 mW | run 025 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in both variants at both levels (partition 28 passed, top 29 passed), all 25 steps of `make signoff` passed; release bars (`--release`): partition SIGNOFF PASS in both variants (29 passed), top not run on this build | run 025 |
+| repeatable layout | the same inputs give the same layout | `make repeat-top`: tree and routed DEF and netlist identical in a second build of the clock-plan top, its failing case seen; run 024 rebuilt both levels byte-identical to run 023's, the top's ECO stage included | runs 023 and 024 (release 1.1; not run on run 025's top) |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model, the RTL of both
-levels (frozen at 3d595fc), the self-checking bench (twelve runs, passing on
+levels (frozen at 3d595fc, with the tap-reuse mend of 5077b47), the self-checking bench (twelve runs, passing on
 the RTL and on both levels' netlists), coverage and mutants, unit proofs for
 the behaviour that the bench cannot see at the ports (`make formal`), the
 four-state reset simulation, both layouts to GDS with threshold-voltage and
@@ -78,10 +95,11 @@ buffer ECO stages, both levels to SIGNOFF PASS in both variants, the top's
 grid, the scan flush through all 46 chains, the shift stagger, channel,
 utilization, SLVT, outline and hold-buffer targets on the final layouts,
 flat timing in every mode at SS and FF with one port reference, layouts
-that repeat exactly (ECO stage included), the hand-off views (`make views`)
+that repeat exactly (ECO stage included, shown on release 1.1), the hand-off views (`make views`)
 and the integration notes (`doc/integration.rst`), one clean-checkout
 `make signoff` (runs 020 and 024), release 1.0, the top's clock plan (runs
-021 to 023) and release 1.1 (run 024).
+021 to 023), release 1.1 (run 024) and the tap-reuse mend with both levels
+laid out again and signed off (run 025).
 
 Run 019 (record `runs/019-reference-repeatability-hold.rst`) made three
 changes to the top. The constraints now count the port budgets from the
@@ -131,22 +149,44 @@ steps in one pass, both levels came out byte-identical to run 023's, and
 `make repeat-top` on the clock-plan top built it a second time from the
 same placement with identical tree and routed databases.
 
+Run 025 (record `runs/025-tap-reuse-mend.rst`) lays out both levels again
+after the tap-reuse mend. The pose run now sends three frames whose taps
+outside the window lie 128 columns or 64 rows from a previous pixel's taps,
+or are clamped to the frame edge, and each fails on the earlier RTL. The
+partition closes at +19.0 ps setup at SS and +8.3 ps hold at FF, the top at
++40.6 and +7.5 ps, with 1,504 hold buffers (2.35%) and the clk spread at
+19.5 ps at FF. The layout needs no hand-made ECO or metal-change patch:
+every ECO is a scripted stage of the flow and ran again on the new layout,
+so no script is left that only an earlier layout needs.
+
 Open:
 
-- the setup and hold goals of the clock-plan job are met by small margins:
-  setup +24.5 ps at SS against +24.4, hold +5.3 ps at FF against +5. The
-  partition pins were set on global-route parasitics that read the top's
-  registers 90 ps later at SS than routed, so the partitions' clocks arrive
-  30 to 45 ps after the top's register median at SS and 20 to 30 ps at FF.
-- at SS the configuration copy's registers behind their RVT ICGx1 clock
-  gates arrive 20 to 35 ps after the rest (the spread is 37.8 ps at SS).
-- the largest hold-buffer group left is the video inputs (482 buffers),
-  whose budgets count from a reference register that stands 25 ps before
-  the register median at FF, since it is chosen nearest the mean at SS and
-  FF at once.
+- on run 025's build the top's release bars and `make repeat-top` were not
+  run, nor the hold-buffer breakdown by group; the items below that name
+  release 1.1 were measured on its top and not again.
+- the partition's setup slack at SS fell from +24.4 ps (release 1.1) to
+  +19.0 ps with the new layout; the cause was not looked into.
+- the tree's balance buffers are named after their drivers, and a driver
+  with an escaped / in its name leaves a backslash in the names of the
+  databases before the final stage, which cleans them for the SPEF reader
+  (`flow/final_rc.tcl`).
+- release 1.1 met the setup and hold goals of the clock-plan job by small
+  margins (+24.5 ps against +24.4, +5.3 ps against +5; run 025: +40.6 and
+  +7.5 ps). The partition pins were set on global-route parasitics that
+  read the top's registers 90 ps later at SS than routed, so on release
+  1.1's top the partitions' clocks arrive 30 to 45 ps after the top's
+  register median at SS and 20 to 30 ps at FF.
+- on release 1.1's top, at SS, the configuration copy's registers behind
+  their RVT ICGx1 clock gates arrive 20 to 35 ps after the rest; on run
+  025's the registers under u_config_sync's common gate arrive 21 ps before
+  the SS median instead (skew map).
+- on release 1.1's top the largest hold-buffer group left is the video
+  inputs (482 buffers), whose budgets count from a reference register that
+  stands 25 ps before the register median at FF, since it is chosen
+  nearest the mean at SS and FF at once.
 - in the flow's own mode, which times scan ports at the clock edge at 1 GHz,
-  scan_out[5] misses setup after the new chain order; sign-off does not
-  time that path so.
+  on release 1.1's top scan_out[5] misses setup after the new chain order;
+  sign-off does not time that path so.
 
 Runs 016 and 017 closed the scan input's setup into the ring node, setup
 at the video ports, hold at FF in shift and capture and slew at SS (records
