@@ -116,8 +116,15 @@ partition, whose database the second pass reproduced)::
     SIGNOFF PASS mfp_plane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS mfp_plane-shift: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release bars were not run on this build. ``runs/signoff.csv``
-was written again by ``--record``, with the new figures of both levels.
+The top's release bars, with ``RELEASE_LEVELS=mfp_top`` on CPUs 0 to 6
+and 7 to 13 after the pass, at ea9f11f (19:26 to 19:58)::
+
+    SIGNOFF PASS mfp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mfp_top-shift: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared each run's figures with ``runs/signoff.csv``,
+which ``--record`` had written again with the new figures of both levels,
+and passed (20 of 20 items at the partition, 21 of 21 at the top).
 
 =====================  ===========  ===========
 database (sha256)      DEF          netlist
@@ -172,8 +179,7 @@ passed 51 of 51.
 What was not run or stays open
 ------------------------------
 
-- The top's release bars (``make release`` on the top) and
-  ``make repeat-top`` were not run on this build. Repeatability of the
+- ``make repeat-top`` was not run on this build. Repeatability of the
   layout was last shown on release 1.1's top (runs 023 and 024).
 - The hold-buffer breakdown by group was not run again.
 - The partition's setup slack at SS fell from +24.4 to +19.0 ps with the

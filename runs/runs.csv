@@ -61,4 +61,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 024,mfp_plane,eco,24.4,,7.2,0,0,4449.1,53.6,make signoff from a clean checkout at f2ee7c7 (release 1.1); database identical to runs 020 and 023; sign-off PASS in both variants (28 passed); --release PASS in both variants (29 passed)
 024,mfp_top,6_final,24.5,,5.3,0,0,4707,,"make signoff from a clean checkout at f2ee7c7 (release 1.1): 25 of 25 steps in one pass; databases identical to run 023's, ECO stage included; sign-off PASS in both variants (29 passed); make repeat-top identical at the tree and routed stages"
 025,mfp_plane,eco,19.0,,8.3,0,0,4503.9,53.9,"tap-reuse mend (5077b47), laid out again: make signoff from a clean checkout, final and ECO stages again at 459af8b with an identical database; sign-off PASS in both variants (28 passed); --release PASS in both variants (29 passed)"
-025,mfp_top,6_final,40.6,,7.5,0,0,4730.9,,"laid out again on the mended partition: first pass stopped at the final report (STA-1670, balance-buffer names), mended in 459af8b; second make signoff passed 25 of 25 steps; sign-off PASS in both variants (29 passed); 1,504 hold buffers (2.35%); spread 19.5 ps at FF; flat timing 54 of 54"
+025,mfp_top,6_final,40.6,,7.5,0,0,4730.9,,"laid out again on the mended partition: first pass stopped at the final report (STA-1670, balance-buffer names), mended in 459af8b; second make signoff passed 25 of 25 steps; sign-off PASS in both variants (29 passed); --release PASS in both variants (30 passed); 1,504 hold buffers (2.35%); spread 19.5 ps at FF; flat timing 54 of 54"

@@ -21,8 +21,8 @@ final stage, and `make signoff` run again at 459af8b in the same clone and
 build folder redid the stages whose inputs had changed and passed all 25
 steps, with **SIGNOFF PASS** at both levels in both variants (partition 28
 passed, top 29 passed).
-The partition's release bars pass (29 passed in both variants); the top's
-were not run on this build. This build has no release number. Releases 1.0
+The release bars (`make release`) pass at both levels in both variants
+(partition 29 passed, top 30 passed). This build has no release number. Releases 1.0
 and 1.1 below stay buildable from their commits and carry the tap-reuse
 fault.
 
@@ -81,7 +81,7 @@ and 024 are those of release 1.1.
 | shift stagger | 1.25 ns +/- 150 ps at SS and FF | 1158.3 to 1294.6 ps (SS), 1206.0 to 1270.5 ps (FF), routed top | run 025 |
 | static IR drop, functional | 0.4% partition, 2.0% top | partition 0.186% at 25.2 mW; top 1.35% (VDD) and 1.56% (VSS) at 120.9 mW | run 025 |
 | static IR drop, shift | as functional | partition 0.073% at 6.6 mW; top 0.35% (VDD) and 0.46% (VSS) at 33.5 mW | run 025 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in both variants at both levels (partition 28 passed, top 29 passed), all 25 steps of `make signoff` passed; release bars (`--release`): partition SIGNOFF PASS in both variants (29 passed), top not run on this build | run 025 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in both variants at both levels (partition 28 passed, top 29 passed), all 25 steps of `make signoff` passed; release bars (`--release`): SIGNOFF PASS in all four runs (29 and 30 passed) | run 025 |
 | repeatable layout | the same inputs give the same layout | `make repeat-top`: tree and routed DEF and netlist identical in a second build of the clock-plan top, its failing case seen; run 024 rebuilt both levels byte-identical to run 023's, the top's ECO stage included | runs 023 and 024 (release 1.1; not run on run 025's top) |
 
 ## Status
@@ -161,8 +161,8 @@ so no script is left that only an earlier layout needs.
 
 Open:
 
-- on run 025's build the top's release bars and `make repeat-top` were not
-  run, nor the hold-buffer breakdown by group; the items below that name
+- on run 025's build `make repeat-top` and the hold-buffer breakdown by
+  group were not run; the items below that name
   release 1.1 were measured on its top and not again.
 - the partition's setup slack at SS fell from +24.4 ps (release 1.1) to
   +19.0 ps with the new layout; the cause was not looked into.
